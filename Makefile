@@ -51,6 +51,8 @@ signoff: gds views
 	$(MAKE) scan-shift SCAN_DB=build/flow/6_final.odb
 	openroad -no_init -no_splash -exit -threads 2 -python scripts/check_floorplan.py build/flow/6_final.odb
 	grep -q ': met' build/flow/reports/track_use.txt
+	openroad -no_init -no_splash -exit -python scripts/power_sources.py build/flow/6_final.odb build/power_sources.toml
+	cmp build/power_sources.toml signoff/lohr_ddp.power.toml
 	cat build/flow/reports/clock_tree.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
