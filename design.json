@@ -71,7 +71,7 @@
       "+test=resets",
       "+test=ring_test",
       "+test=drain",
-      "+test=registers"
+      "+test=registers +slot_sweep"
     ]
   },
   "spec": "doc/specification.rst",

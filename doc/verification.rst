@@ -110,15 +110,17 @@ Mutant survivors
 ----------------
 
 The sign-off mutant draw of commit d5393b1 caught 29 of 30 mutants over all
-modules and 16 of 20 in control logic. The five survivors and what was found
-about each:
+modules and 16 of 20 in control logic. The slot sweep of the ``registers``
+run then caught one more, so ``signoff run --only mutants`` with the bench as
+it is now catches 29 of 30 and 17 of 20. The five survivors of the first draw
+and what was found about each:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - effect
-     - why the runs do not catch it
+     - finding
    * - ``echo_demux`` ``header_valid`` never reset
      - the register starts at an unknown value
      - it is loaded from ``header_beat`` at every edge, and tready is low in
@@ -129,19 +131,34 @@ about each:
        read data of that cycle is not used
    * - ``ring_ctrl`` write-done slot compare inverted for one slot
      - that slot completes on another echo's last write instead of its own
-     - the window then opens one echo later with the same data. Only a
-       truncated echo in that slot right after a full echo, the last echo of a
-       stream, or a window that the slot's echo completes while the transform
-       is idle shows it. The bench bounds every window's start (at most 400
-       cycles after its latest echo ends, or 100 after the previous window
-       ends), but the ``drops`` sweep covers eleven slots, ``drain`` one and
-       the idle windows of ``workload`` fifteen, and a copy with the fault
-       planted in slot 37 passed every run.
+     - the window then opens one echo later with the same data. The case
+       runs reach it in few slots (eleven in the ``drops`` sweep, one in
+       ``drain`` and fifteen idle windows in ``workload``), so the
+       ``registers`` run now adds a slot sweep (``+slot_sweep``) of three
+       rounds, each from a core reset. A round skips 0, 33 or 66 slots with
+       header-only echoes, fills the next 63 and sends 33 more echoes that
+       each open a window. The stream waits 64 cycles before each of these
+       headers and reads WINDOWS_OPENED, which must equal the count that the
+       window-open rule gives, and every counter is checked at the end of the
+       round. Every slot closes one checked window. A copy with the fault
+       planted in each of the 96 slots in turn failed the sweep at the first
+       read after that slot's echo, and the sign-off draw now catches this
+       mutant in that run. The other eleven runs still pass with the fault
+       in slot 37. The sweep adds about 48,000 cycles (1 s).
    * - ``csr_core`` counter index compare stuck at 1
      - indices above 9 would read as counters
      - ``csr`` never sends such an index, so the logic is redundant at the
        ports. Reads of 0x0A8 to 0x0BC are checked to give SLVERR.
    * - ``csr_core`` bit 22 of the cycle counter stuck at 1
      - window times are differences of two counter values
-     - the runs stay below 2^22 cycles (207,489 at most), so the mutant sets
-       the bit in both values and the difference is unchanged
+     - the documents define WINDOW_CYCLES and WINDOW_CYCLES_MAX only as
+       window times, and no absolute reading of the counter. Only a window
+       that spans core cycle 2^22 after a core reset shows the fault, with a
+       reading 2^22 too long, and the runs stay below 210,000 cycles. Every
+       WINDOW_CYCLES read is now also bounded from above, at most 400 cycles
+       more than the span of the window's beats (the fill latency is about
+       150). A trial copy of the bench that idled 4,180,300 cycles after reset
+       before the ``workload`` stream caught a copy with the fault planted
+       (WINDOW_CYCLES 4,202,643) and passed without it, but the idle cycles
+       alone took 44 s of its 48 s, against about 15 s for all twelve runs,
+       so it is not one of the bench runs and the mutant still survives.
