@@ -1,5 +1,7 @@
 include = ["signoff/lohr_ddp.limits.toml", "signoff/lohr_ddp.power.toml"]
 design = "design.json"
+# equivalence, gate simulation and the decks run long at 61,000 cells
+patience = 3
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
@@ -56,3 +58,24 @@ reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes between core_c
 
 [power]
 workload = "test=workload"
+
+# frozen outline, from the synthesis of the frozen RTL at 46% utilization
+[[goal]]
+figure = "core_width_um"
+min = 2702.87
+max = 2702.89
+
+[[goal]]
+figure = "core_height_um"
+min = 2078.99
+max = 2079.01
+
+[[goal]]
+figure = "die_width_um"
+min = 2738.39
+max = 2738.41
+
+[[goal]]
+figure = "die_height_um"
+min = 2116.79
+max = 2116.81
