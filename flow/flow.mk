@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 LOHR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 LOHR_BUILD := $(LOHR_ROOT)/build/flow
 LOHR_FLOW := $(LOHR_ROOT)/flow
@@ -17,14 +18,15 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS := $(LOHR_BUILD)/orfs/results/ihp-sg13g2/lohr_ddp/base
 OPENROAD := openroad -no_init -exit -threads $(LOHR_THREADS)
 
-.PHONY: synth floorplan pdn place picture cts groute route final gds final-picture lohr-key
+.PHONY: synth floorplan pdn place picture cts groute route eco final gds final-picture lohr-key
 
 # A stage reruns when the content of its inputs changes. Its key holds the
-# hashes of those inputs and is rewritten only when they differ, so make sees
-# a new date only then.
+# hashes of those inputs (more files as the first argument, settings as the
+# second) and is rewritten only when they differ, so make sees a new date only
+# then.
 define lohr_key
 @mkdir -p $(dir $@)
-@sha256sum $(filter-out lohr-key,$^) $(1) | sed 's|$(LOHR_ROOT)/||' >$@.new
+@set -o pipefail; { sha256sum $(filter-out lohr-key,$^) $(1); echo 'settings: $(2)'; } | sed 's|$(LOHR_ROOT)/||' >$@.new
 @cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
@@ -111,7 +113,7 @@ groute: $(LOHR_BUILD)/6_groute.odb
 
 $(LOHR_BUILD)/keys/groute: $(LOHR_BUILD)/5_cts.odb $(LOHR_FLOW)/scripts/groute.tcl $(LOHR_FLOW)/scripts/track_use.tcl \
 		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
-	$(call lohr_key,$(LOHR_ROUTE_WNS_LIMIT))
+	$(call lohr_key,,$(LOHR_ROUTE_WNS_LIMIT))
 
 $(LOHR_BUILD)/6_groute.odb: $(LOHR_BUILD)/keys/groute
 	$(call lohr_stage,groute)
@@ -126,10 +128,22 @@ $(LOHR_BUILD)/keys/route: $(LOHR_BUILD)/6_groute.odb $(LOHR_FLOW)/scripts/route.
 $(LOHR_BUILD)/7_route.odb: $(LOHR_BUILD)/keys/route
 	$(call lohr_stage,route)
 
+# hold repair on the routed database, with extracted parasitics
+LOHR_ECO_HOLD_MARGIN ?= 0.05
+export LOHR_ECO_HOLD_MARGIN
+eco: $(LOHR_BUILD)/7_eco.odb
+
+$(LOHR_BUILD)/keys/eco: $(LOHR_BUILD)/7_route.odb $(LOHR_FLOW)/scripts/eco.tcl \
+		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
+	$(call lohr_key,,$(LOHR_ECO_HOLD_MARGIN))
+
+$(LOHR_BUILD)/7_eco.odb: $(LOHR_BUILD)/keys/eco
+	$(call lohr_stage,eco)
+
 # fill, final database, DEF, netlist and extracted timing
 final: $(LOHR_BUILD)/6_final.odb
 
-$(LOHR_BUILD)/keys/final: $(LOHR_BUILD)/7_route.odb $(LOHR_FLOW)/scripts/finish.tcl \
+$(LOHR_BUILD)/keys/final: $(LOHR_BUILD)/7_eco.odb $(LOHR_FLOW)/scripts/finish.tcl \
 		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/clock_balance.tcl \
 		$(LOHR_FLOW)/scripts/clock_report.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
 	$(call lohr_key)
