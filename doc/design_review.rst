@@ -81,7 +81,10 @@ has been run.
        corner. The SDC gives the window as source latency in every mode, and
        the integration notes state it and the divider bypass in shift.
      - sign-off timing in func and shift with the window in the SDC, after
-       routing (not yet run)
+       routing. Run 011 timed it at every corner. Setup between the clocks
+       is met, and hold of the ring read data from core_clk into cfg_clk
+       (``u_csr_core/response_data`` to ``u_csr/ring_rdata_hi``) missed by
+       up to 0.025 ns at fast, which the ECO stage repairs (run 012)
    * - DR-9
      - The south row fits only above 0.58 mm2 of cells.
      - minor
@@ -100,5 +103,5 @@ has been run.
      - Metal5 straps only over the SRAMs, the band fed from TopMetal1 through
        stacked vias.
      - the grid stage (no Metal5 strap over the band), the router-region
-       track report of run 008 (Metal5 at 32.4%), and the IR-drop run (not
-       yet run)
+       track report of run 008 (Metal5 at 32.4%), and sign-off's static IR
+       drop in run 011, within the 3% limit on VDD and VSS

@@ -118,4 +118,5 @@ model takes the slow clock-to-output delays, and from the functional SDC
 without driving cells, clock uncertainty and derates. VDD and VSS appear in
 the models as plain input pins and must be left unconnected in timing. The
 GDS is the finish stage's ``build/flow/6_final.gds``. No view has been handed
-over yet, because the final database of this revision does not exist.
+over yet. The views are to be written once a final database passes
+sign-off, and ``make views`` has not yet been run on a routed database.

@@ -486,15 +486,18 @@ Floorplan
 The outline is a rectangle whose core width is 1.3 times its height.
 Utilization counts standard cells and SRAMs over the whole core rectangle,
 keep-out included, so the core area is the synthesized standard-cell area plus
-the six SRAMs (6 x 263,946 um2), divided by 0.46. The flow computes it from the
-current netlist until RTL freeze. The die adds the platform's core margin on
-each side.
+the six SRAMs (6 x 263,946 um2), divided by 0.46. The die adds the platform's
+core margin on each side.
 
-With the netlist of run 006 (1,000,438 um2 of standard cells without the
-synthesis buffers), the core area is (1,000,438 + 1,583,677) / 0.46 =
-5,617,641 um2, which the floorplan rounds to whole sites and rows as
-2,702.88 um by 2,079.00 um (5,619,288 um2). The die is 2,738.40 um by
-2,116.80 um. This outline will be fixed at RTL freeze.
+The RTL is frozen at commit 7858d96, and the outline with it. Its synthesis
+(run 010) has 1,000,438 um2 of standard cells without the synthesis buffers,
+so the core area is (1,000,438 + 1,583,677) / 0.46 = 5,617,641 um2. The
+floorplan rounds this to whole sites and rows as 2,702.88 um by 2,079.00 um
+(5,619,288 um2, W/H = 1.3001). The die is 2,738.40 um by 2,116.80 um. The
+floorplan stage still derives the outline from the netlist, and the sign-off
+configuration holds the core and die sizes to these figures as goals, so a
+netlist that would move the outline fails sign-off. A later RTL change needs
+a reason from a report, a review finding or a failing test.
 
 The keep-out is the north-east corner of the core, 0.2 of the core width by
 0.25 of the core height. It holds no row, cell, signal wire or supply strap.

@@ -133,11 +133,12 @@ LOHR_ECO_HOLD_MARGIN ?= 0.05
 export LOHR_ECO_HOLD_MARGIN
 eco: $(LOHR_BUILD)/7_eco.odb
 
-$(LOHR_BUILD)/keys/eco: $(LOHR_BUILD)/7_route.odb $(LOHR_FLOW)/scripts/eco.tcl \
+$(LOHR_BUILD)/keys/eco: $(LOHR_BUILD)/7_route.odb $(LOHR_FLOW)/scripts/eco.tcl $(LOHR_FLOW)/scripts/eco_extract.tcl \
 		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
 	$(call lohr_key,,$(LOHR_ECO_HOLD_MARGIN))
 
 $(LOHR_BUILD)/7_eco.odb: $(LOHR_BUILD)/keys/eco
+	$(call lohr_stage,eco_extract)
 	$(call lohr_stage,eco)
 
 # fill, final database, DEF, netlist and extracted timing

@@ -8,3 +8,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,logic_cells,no
 007_clock_tree,e1b576e,cts,-0.005,-0.01,0.030,,,1499744,61159,stock tree with SRAMs moved up their own delay chains and four delay cells on cfg_clk; core_clk spread 1.28 ns at slow and banks 3 and 5 clock after a slice register; 2126 hold buffers in two rounds
 008_global_route,e1b576e,groute,-0.081,-1.59,0.007,0,,1503073,61159,no overflow; router-region use 84.9% on Metal2 counting the 65% held back by the adjustment; 128 jumpers and 122 antenna diodes and no antenna violation
 009_detailed_route,e1b576e,route,,,,0,0,,61159,first pass clean after five iterations in 43 min; 47 antenna diodes then started a second pass that was ended in pin access, so no routed database was written
+010_full_pass,7858d96,final,0.558,0,-0.336,0,0,,61159,synthesis to GDS on the RTL with the tuser reset; core_clk spread 1.06 ns after the tree; global route -0.101 ns and no overflow; detailed route clean after four passes (37 and 2 antenna diodes); flow extraction shows 148 hold misses
+011_first_signoff,a3b4e7c,signoff,,,-0.283,,,,61159,first whole sign-off run on run 010's GDS; fails slack (hold and output hold), clocks (two clock pins at 222 and 160 ps), electrical (bank 0 read data) and structure (two constant response bits)

@@ -11,9 +11,9 @@ set reports $::env(LOHR_BUILD)/reports
 set block [ord::get_db_block]
 
 # extracted timing of the routed database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(LOHR_BUILD)/7_route.spef
+# The extraction is made in a session of its own, because extract_parasitics
+# rewrites the router's patches into wires that detailed_route then refuses
+# (DRT-1010, non-orthogonal wire).
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LOHR_BUILD)/7_route.spef
 }
@@ -34,6 +34,23 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -hold -hold_margin $::env(LOHR_ECO_HOLD_MARGIN) -verbose
+
+# clock pins with slow edges
+# A few registers hang on upper nets of the tree, far from its buffer. Each
+# gets a buffer of its own beside it, so that its clock edge is sharp.
+set micron [$block getDbUnitsPerMicron]
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  if {[$vertex slew rise max] > 0.2e-9} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set place [lmap value [$inst getLocation] {expr {double($value) / $micron}}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $place \
+      -buffer_name clock_edge_buffer_$count -net_name clock_edge_net_$count
+    incr count
+  }
+}
+puts "eco: $count clock pins buffered"
 
 # Only new and resized cells may move.
 set locked {}
@@ -64,6 +81,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# The detailed router misreads the stored wires of some nets to SRAM pins and
+# ports as non-orthogonal (DRT-1010) once the database is read again, so
+# those nets are routed again too.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set again [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      set again 1
+    }
+  }
+  if {$again} {
+    set nets([$net getName]) $net
+  }
+}
 foreach name [array names nets] {
   set wire [$nets($name) getWire]
   if {$wire ne "NULL"} {
@@ -82,11 +117,3 @@ check_antennas -report_file $reports/eco_antennas.txt
 global_connect
 write_db $::env(LOHR_BUILD)/7_eco.odb
 
-# extracted timing after the repair
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(LOHR_BUILD)/7_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(LOHR_BUILD)/7_eco.spef
-}
-report_corner_slack $reports/eco_after.txt
-report_worst_paths $reports/eco_after

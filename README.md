@@ -9,69 +9,69 @@ echoes along slow time, with a Hamming window and a 64-point radix-4 FFT, into
 AXI4-Lite port on cfg_clk carries control, status, counters and the ring test.
 It is one flat hard macro on IHP SG13G2, closed at 100 MHz on core_clk.
 
-![Placed layout: cells in blue, SRAMs in yellow, TopMetal1 straps in red, the
-keep-out in grey](doc/images/placed.png)
+![Routed layout: Metal2 in blue, Metal3 in red, Metal4 in green, Metal5 in
+orange, TopMetal1 in grey, SRAMs as their abstracts](doc/images/routed.png)
 
-The picture is the placed database of run 006, commit `e1b576e` (`make
-picture`, drawn by `flow/scripts/picture.py`).
+The picture is the routed database of run 010 before the ECO stage
+(`make final-picture`, drawn by `flow/scripts/final_picture.py`).
 
-The block is **not signed off**. The flow has been run through the clock
-tree, global routing and a first detailed-routing pass without violations
-(run 009). The second pass after antenna repair was ended before it
-finished, so GDS and a whole `signoff` run are still open.
+The block is **not signed off**. The RTL is frozen at commit `7858d96`
+with the outline below. Run 010 took it from synthesis to GDS, and the first
+whole `signoff` run on that GDS (run 011) passed every check but `slack`
+(hold), `clocks` (two clock pins), `electrical` (bank 0's read-data nets) and
+`structure` (two constant response bits, now listed as intended). The new
+ECO stage repairs the first three on the routed database (run 012).
+`signoff/pending` lists each miss with its figure.
 
 ## Targets and results
 
 | target | requirement | result | from |
 | --- | --- | --- | --- |
-| window time | at most 9,000 cycles | 8,339 cycles | bench `test=workload`, signoff `--only bench`, commit `aca7f83` |
+| window time | at most 9,000 cycles | 8,339 cycles | signoff bench `test=workload`, run 011 |
 | dropped echoes at 9 kHz | 0 | 0 | same run |
-| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,159 | synthesis of run 005, commit `75e7e19` |
-| starting utilization | 46% | 46.0% at floorplan, 51.3% placed | `scripts/check_floorplan.py`, run 006 |
-| core outline | W = 1.3 H | 2,702.88 x 2,079.00 um (1.3001) | same |
-| setup, core_clk at slow, 5% OCV, 0.3 ns uncertainty | WNS no worse than -0.5 ns at placement | -0.08 ns, 27 endpoints, ideal clocks | run 006, commit `e1b576e` |
-| setup and hold after the clock tree, slow and fast, func | no negative slack | setup -0.005 ns (1 endpoint), hold +0.030 ns | run 007, placement parasitics |
-| setup and hold at global route, slow and fast, func | no negative slack | setup -0.081 ns (49 endpoints), hold +0.007 ns | run 008, global-route parasitics |
-| detailed routing | no violation | 0 after the first pass (five iterations, 43 min); the pass after antenna repair was ended before it finished, so no routed database exists | run 009 |
-| setup and hold after detailed routing, both modes, extracted | no negative slack | not run | |
-| port budgets: echo 4.0 ns, beam 5.0 ns, AXI4-Lite 9.0 ns | in the SDC | `signoff --early` sdc, constrained, exceptions pass | early run on run 006's database |
-| static IR drop | at most 3% per rail | not run | |
-| router-region track use, Metal2 to Metal5 | at most 90% | 84.9% Metal2, 75.5% Metal3, 42.4% Metal4, 32.4% Metal5 | run 008 (`flow/scripts/track_use.tcl`) |
-| line and branch coverage | 90% | 98.8% lines, 96.4% branches | signoff `--only coverage`, CI clone of commit `d5393b1` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff `--only mutants`, CI clone of commit `d5393b1` |
+| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,159 | signoff size, run 011 (synthesis of run 010) |
+| starting utilization | 46% | 46.0% at floorplan | `scripts/check_floorplan.py`, run 006; run 010 has the same netlist area |
+| core outline (frozen) | W = 1.3 H | 2,702.88 x 2,079.00 um (1.3001), die 2,738.40 x 2,116.80 um | floorplan of run 010, goals in `signoff/lohr_ddp.toml` |
+| setup, func and shift, every corner | no negative slack | met at every corner | signoff slack, run 011 |
+| hold, func and shift, every corner | no negative slack | -0.283 ns at slow, 171 endpoints at fast before the ECO; see run 012 | signoff slack, run 011 |
+| clock-pin slew at typical | at most 150 ps | 222 and 160 ps on two pins before the ECO | signoff clocks, run 011 |
+| slew and capacitance | Liberty limits | 41 and 8 pins over before the ECO | signoff electrical, run 011 |
+| port registers near the mean clock arrival | within 500 ps | met | signoff clocks, run 011 |
+| detailed routing, antennas | no violation | none | signoff routing and antenna, run 011 |
+| static IR drop | at most 3% per rail | met | signoff ir, run 011 |
+| LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 011 |
+| DRC | no marker | see run 011 | signoff drc, run 011 |
+| router-region track use, Metal2 to Metal5 | at most 90% | 85.0% Metal2, 76.4% Metal3, 42.8% Metal4, 32.4% Metal5 | run 010 (`flow/scripts/track_use.tcl`) |
+| line and branch coverage | 90% | 98.8% lines, 96.6% branches | signoff coverage, run 011 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff mutants, run 011 |
+| equivalence, gate-level bench | pass | pass | signoff equiv, rtl, gatesim, run 011 |
 | ring protocol models | no error, under 5 minutes | both pass (206 s, 168 s) | `make model`, commit `6640370` |
-| DRC, LVS | no marker | not run | |
 
 ## Status
 
 Closed: the specification and interface documents, the bit-exact model and
-its cases, the Murphi models of the ring protocol, the full RTL with one lane,
-the twelve-run testbench (32 to 36 s), the constraints for func and shift, the
-flow from ORFS synthesis through the project's own floorplan, grid, scan,
-placement, clock tree and global-route stages, the scan shift simulation of
-the four chains (`make scan-shift`, all pass on run 006's netlist) and the
-four-state check after reset (`make xcheck`, pass). Run records are in
-`runs/`.
-
-Runs 007 and 008 were made from the RTL of commit `75e7e19`. Commit `d81728c`
-later added a reset to `m_axis_beam_tuser` (found by `make xcheck`), so the
-next full pass starts again from synthesis.
+its cases, the Murphi models of the ring protocol, the full RTL with one lane
+(frozen), the twelve-run testbench, the constraints for func and shift, and
+the flow from ORFS synthesis through the project's own floorplan, grid,
+scan, placement, clock tree, global route, detailed route, ECO and finish
+stages to GDS. Run records are in `runs/`, and the sign-off figures of
+recorded runs in `runs/signoff.csv`.
 
 Open:
 
-- the detailed-routing pass after antenna repair, fill and GDS, the hand-off
-  views (`make views`), and a whole `signoff` run (DR-8's timing, IR drop, DRC
-  and LVS come with it);
-- the core_clk tree spreads 1.28 ns at slow, and banks 3 and 5 get their clock
-  slightly after a slice register (run 007);
+- the hold, clock-slew and electrical misses of run 011, which the ECO stage
+  of run 012 repairs. A whole sign-off run of the ECO's GDS is still to be
+  made;
+- `make signoff` from a clean checkout was run up to the first detailed-route
+  pass at commit `ebfbdf8` and then stopped to free the machine, so it has not
+  yet run to its end, and the ECO stage came after it;
 - `LANES = 2` is not implemented and stops elaboration (one lane was chosen at
   the first synthesis);
-- the worst paths at global route are the ring control's frontier and header
-  decision into the slot states (-0.081 ns) and the FFT's first stage
-  (-0.077 ns); the header decision can take a second cycle, since the
-  demultiplexer already waits for the decision;
-- mutant survivors (none of them is reached from the ports by the current
-  runs, the reasons are in `doc/verification.rst`).
+- four mutant survivors, with reasons in `doc/verification.rst`. Bit 22 of
+  the cycle counter needs a run of over 4.2 million cycles to show;
+- the detailed router misreads the stored wires of nets to SRAM pins and
+  ports once a routed database is read again (DRT-1010), so the ECO stage
+  routes those nets again as well.
 
 ## Using it
 
@@ -92,7 +92,16 @@ placed database.
 
 Other targets: `make bench` (lock, design and the twelve bench runs),
 `make cases` (regenerates `tests/cases/` from the model), `make model` (the
-Murphi models, outside CI), `make synth floorplan pdn place picture`.
+Murphi models, outside CI), the flow stages `make synth floorplan pdn place
+picture cts groute route eco final gds final-picture`, `make views` (the
+hand-off set, `doc/integration.rst`), `make xcheck` and `make scan-shift`.
+
+`make signoff` rebuilds everything from a clean checkout to GDS (about four
+hours on 8 threads), writes the views, runs the project's own checks on the
+final database (four-state check after reset, scan shift through the four
+chains, utilization, keep-out and layer checks, track use, the IR feed points
+against `signoff/lohr_ddp.power.toml`, and the clock skew and insertion
+report) and then `signoff run signoff/lohr_ddp.toml`.
 
 `build/` holds every result and is not committed; every stage reruns when the
 content of its inputs changes.
