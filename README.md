@@ -20,8 +20,11 @@ with the outline below. Run 010 took it from synthesis to GDS, and the first
 whole `signoff` run on that GDS (run 011) passed every check but `slack`
 (hold), `clocks` (two clock pins), `electrical` (bank 0's read-data nets) and
 `structure` (two constant response bits, now listed as intended). The new
-ECO stage repairs the first three on the routed database (run 012).
-`signoff/pending` lists each miss with its figure.
+ECO stage is meant to repair the first three on the routed database. Its
+first pass (run 012) had repaired and routed the changes, and was in its
+last antenna round, when this was written, so no sign-off check has been
+run on its result.
+`signoff/pending` lists each miss of run 011 with its figure.
 
 ## Targets and results
 
