@@ -129,7 +129,7 @@ $(LOHR_BUILD)/7_route.odb: $(LOHR_BUILD)/keys/route
 	$(call lohr_stage,route)
 
 # hold repair on the routed database, with extracted parasitics
-LOHR_ECO_HOLD_MARGIN ?= 0.05
+LOHR_ECO_HOLD_MARGIN ?= 0.08
 export LOHR_ECO_HOLD_MARGIN
 eco: $(LOHR_BUILD)/7_eco.odb
 

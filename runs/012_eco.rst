@@ -55,12 +55,19 @@ Detailed route
    [INFO GRT-0015] Inserted 35 diodes.
 
 ``check_antennas`` then found 33 violations. The first antenna round (35
-diodes) and its detailed route ended with no routing violation, and 3
-antenna violations remained. The second round (3 diodes) was still routing
-when this record was written.
+diodes) ended with no routing violation and 3 antenna violations, and the
+second (3 diodes) with none of either. Finish and GDS followed. The flow's
+own extraction of the result reads every corner clean:
 
-Not yet run
------------
+.. code-block:: text
 
-The stage had not yet written ``7_eco.odb`` at the time of this record, so
-finish, GDS and every sign-off check of the ECO's result are still to run.
+   corner   setup_wns_ns   setup_tns_ns    hold_wns_ns    hold_tns_ns
+   slow            0.347          0.000          0.088          0.000
+   fast            3.390          0.000          0.017          0.000
+
+The scan shift simulation passed through all four chains of the final
+netlist, ``scripts/check_floorplan.py`` passed its seven checks, and the
+feed points written again from the final grid equal
+``signoff/lohr_ddp.power.toml``. Every SRAM now gets its clock ahead of
+its slice's earliest register at both corners (leads of 0.12 to 0.35 ns at
+slow and 0.02 to 0.15 ns at fast). Run 013 is the sign-off of this database.

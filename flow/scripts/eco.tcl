@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 # slew and capacitance margins cover, and the hold margin covers the
 # difference at its minimum-RC corner.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 30 -cap_margin 30 -verbose
 repair_timing -hold -hold_margin $::env(LOHR_ECO_HOLD_MARGIN) -verbose
 
 # clock pins with slow edges
@@ -42,7 +42,7 @@ set micron [$block getDbUnitsPerMicron]
 set count 0
 foreach pin [all_registers -clock_pins] {
   set vertex [lindex [$pin vertices] 0]
-  if {[$vertex slew rise max] > 0.2e-9} {
+  if {[$vertex slew rise max] > 0.15e-9} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set place [lmap value [$inst getLocation] {expr {double($value) / $micron}}]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $place \

@@ -19,12 +19,12 @@ The block is **not signed off**. The RTL is frozen at commit `7858d96`
 with the outline below. Run 010 took it from synthesis to GDS, and the first
 whole `signoff` run on that GDS (run 011) passed every check but `slack`
 (hold), `clocks` (two clock pins), `electrical` (bank 0's read-data nets) and
-`structure` (two constant response bits, now listed as intended). The new
-ECO stage is meant to repair the first three on the routed database. Its
-first pass (run 012) had repaired and routed the changes, and was in its
-last antenna round, when this was written, so no sign-off check has been
-run on its result.
-`signoff/pending` lists each miss of run 011 with its figure.
+`structure` (two constant response bits, now listed as intended). The ECO
+stage then repaired the routed database (run 012). Its timing and layout
+sign-off (run 013) leaves hold at -0.012 ns on three endpoints at fast, one
+clock pin at 160 ps and two pins 2% over the slew limit. The ECO's margins
+were raised for the next pass, which is not yet recorded. `signoff/pending`
+lists each miss with its figure.
 
 ## Targets and results
 
@@ -35,10 +35,10 @@ run on its result.
 | logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,159 | signoff size, run 011 (synthesis of run 010) |
 | starting utilization | 46% | 46.0% at floorplan | `scripts/check_floorplan.py`, run 006; run 010 has the same netlist area |
 | core outline (frozen) | W = 1.3 H | 2,702.88 x 2,079.00 um (1.3001), die 2,738.40 x 2,116.80 um | floorplan of run 010, goals in `signoff/lohr_ddp.toml` |
-| setup, func and shift, every corner | no negative slack | met at every corner | signoff slack, run 011 |
-| hold, func and shift, every corner | no negative slack | -0.283 ns at slow, 171 endpoints at fast before the ECO; see run 012 | signoff slack, run 011 |
-| clock-pin slew at typical | at most 150 ps | 222 and 160 ps on two pins before the ECO | signoff clocks, run 011 |
-| slew and capacitance | Liberty limits | 41 and 8 pins over before the ECO | signoff electrical, run 011 |
+| setup, func and shift, every corner | no negative slack | met at every corner | signoff slack, runs 011 and 013 |
+| hold, func and shift, every corner | no negative slack | -0.012 ns at fast, 3 endpoints (before the ECO -0.283 ns at slow, 171 endpoints at fast) | signoff slack, run 013 (run 011 before) |
+| clock-pin slew at typical | at most 150 ps | 160 ps on one pin (222 and 160 ps before the ECO) | signoff clocks, run 013 (run 011 before) |
+| slew and capacitance | Liberty limits | slew 2 pins 2% over at slow, capacitance met (41 and 8 pins over before the ECO) | signoff electrical, run 013 (run 011 before) |
 | port registers near the mean clock arrival | within 500 ps | met | signoff clocks, run 011 |
 | detailed routing, antennas | no violation | none | signoff routing and antenna, run 011 |
 | static IR drop | at most 3% per rail | met | signoff ir, run 011 |
@@ -62,9 +62,10 @@ recorded runs in `runs/signoff.csv`.
 
 Open:
 
-- the hold, clock-slew and electrical misses of run 011, which the ECO stage
-  of run 012 repairs. A whole sign-off run of the ECO's GDS is still to be
-  made;
+- the hold, clock-slew and slew misses of run 013, for which the ECO stage's
+  margins were raised. The function, logic and deck checks (DRC, LVS,
+  equivalence, gate-level simulation) have not been run on an ECO database,
+  and a whole sign-off run of it is still to be made;
 - `make signoff` from a clean checkout was run up to the first detailed-route
   pass at commit `ebfbdf8` and then stopped to free the machine, so it has not
   yet run to its end, and the ECO stage came after it;
