@@ -61,6 +61,11 @@ what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0"
 
+# The kit's extra rules, which a release leaves out above 10,000 cells, ran
+# for over two hours on this die in run 011 without ending.
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=workload"
 
