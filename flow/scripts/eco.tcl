@@ -55,7 +55,9 @@ puts "eco: $count clock pins buffered"
 # Only new and resized cells may move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[info exists location([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[info exists location($name)] && $location($name) eq $now && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
