@@ -43,6 +43,11 @@ scan-shift: place
 xcheck:
 	scripts/xcheck/run.sh
 
+# directed cases of the second review, outside CI while two of them fail
+.PHONY: directed
+directed:
+	tests/directed/run.sh
+
 # whole sign-off from a clean checkout, several hours: the flow to GDS, the
 # hand-off views, the project's own checks on the final database, then the
 # command itself

@@ -105,3 +105,59 @@ has been run.
      - the grid stage (no Metal5 strap over the band), the router-region
        track report of run 008 (Metal5 at 32.4%), and sign-off's static IR
        drop in run 011, within the 3% limit on VDD and VSS
+
+Second review
+-------------
+
+A second reading of the plan gave four more cases. Each has a directed test
+in ``tests/directed/`` (``make directed``), run on the frozen RTL. Three
+held, and their fixes are open, because each changes the header rules or the
+reset scheme of the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - status
+     - covered by
+   * - DR-12
+     - After a gap of 512 or more pulses, the headers are dropped as late
+       until the tag wraps, and the first echo accepted then completes a
+       window with 63 echoes from before the gap.
+     - serious
+     - open. The specification does not yet say what a long gap requires.
+       A gap timer in core_clk cycles that invalidates every slot and makes
+       the next header resynchronize is the intended fix.
+     - ``gap_600`` fails: 425 headers dropped, then one window of 63 old
+       echoes and one new one
+   * - DR-13
+     - An echo eight places early (d = 9) resynchronizes the table, so the
+       63 echoes already held are lost and ten windows do not open, although
+       the order is within the eight-pulse reordering of the requirements.
+     - serious
+     - open. Accepting 1 to 9 ahead as normal, and resynchronizing only from
+       10 ahead, is the intended fix.
+     - ``early_by_eight`` fails: two resynchronizations, no window where ten
+       are due
+   * - DR-14
+     - One reset asserted alone changes registers that the other, running
+       domain samples without a synchronizer (``csr_core`` response flags
+       and ``core_ring_idle``, and ``csr.ring_test`` into
+       ``ring_ctrl``), so they can go metastable there.
+     - serious
+     - open. Each register that feeds the other domain must clear from a
+       reset released in its own domain only, or be sampled through a
+       synchronizer.
+     - ``core_reset_ring_read`` passes in simulation (SLVERR or a complete
+       answer in 16 runs, no hang), which cannot show metastability; the
+       paths were found by reading the RTL
+   * - DR-15
+     - Ring idle could rise with windows still pending or an echo half
+       written, so test patterns would go out as beams or be overwritten.
+     - serious
+     - already handled. Entry empties the pending-window queue, and ring idle
+       waits for the echo demultiplexer to finish the echo.
+     - ``test_open_windows`` and ``test_paused_echo`` pass

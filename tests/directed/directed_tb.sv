@@ -1,0 +1,609 @@
+`timescale 1ns / 1ps
+
+module directed_tb;
+
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_RING_ADDR = 12'h040;
+  localparam logic [11:0] ADDR_RING_WDATA_LO = 12'h044;
+  localparam logic [11:0] ADDR_RING_WDATA_HI = 12'h048;
+  localparam logic [11:0] ADDR_RING_RDATA_HI = 12'h04C;
+  localparam logic [11:0] ADDR_RING_WRITE = 12'h050;
+  localparam logic [11:0] ADDR_RING_READ = 12'h054;
+  localparam logic [11:0] ADDR_ECHOES_ACCEPTED = 12'h080;
+  localparam logic [11:0] ADDR_ECHOES_DROPPED = 12'h084;
+  localparam logic [11:0] ADDR_DROPPED_LOCKED = 12'h088;
+  localparam logic [11:0] ADDR_RESYNCS = 12'h08C;
+  localparam logic [11:0] ADDR_WINDOWS_OPENED = 12'h090;
+  localparam logic [11:0] ADDR_WINDOWS_DONE = 12'h094;
+  localparam logic [11:0] ADDR_ECHOES_DISCARDED = 12'h09C;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  string case_name;
+  int errors = 0;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic [3:0] scan_out;
+  logic [63:0] s_axis_echo_tdata = '0;
+  logic s_axis_echo_tvalid = 1'b0;
+  logic s_axis_echo_tready;
+  logic s_axis_echo_tuser = 1'b0;
+  logic s_axis_echo_tlast = 1'b0;
+  logic [79:0] m_axis_beam_tdata;
+  logic m_axis_beam_tvalid;
+  logic m_axis_beam_tlast;
+  logic [7:0] m_axis_beam_tuser;
+  logic [11:0] s_axil_awaddr;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+
+  lohr_ddp dut (
+    .core_clk           (core_clk),
+    .cfg_clk            (cfg_clk),
+    .core_rst_n         (core_rst_n),
+    .cfg_rst_n          (cfg_rst_n),
+    .test_mode          (1'b0),
+    .scan_en            (1'b0),
+    .scan_in            (4'b0000),
+    .scan_out           (scan_out),
+    .s_axis_echo_tdata  (s_axis_echo_tdata),
+    .s_axis_echo_tvalid (s_axis_echo_tvalid),
+    .s_axis_echo_tready (s_axis_echo_tready),
+    .s_axis_echo_tuser  (s_axis_echo_tuser),
+    .s_axis_echo_tlast  (s_axis_echo_tlast),
+    .m_axis_beam_tdata  (m_axis_beam_tdata),
+    .m_axis_beam_tvalid (m_axis_beam_tvalid),
+    .m_axis_beam_tready (1'b1),
+    .m_axis_beam_tlast  (m_axis_beam_tlast),
+    .m_axis_beam_tuser  (m_axis_beam_tuser),
+    .s_axil_awaddr      (s_axil_awaddr),
+    .s_axil_awvalid     (s_axil_awvalid),
+    .s_axil_awready     (s_axil_awready),
+    .s_axil_wdata       (s_axil_wdata),
+    .s_axil_wstrb       (s_axil_wstrb),
+    .s_axil_wvalid      (s_axil_wvalid),
+    .s_axil_wready      (s_axil_wready),
+    .s_axil_bresp       (s_axil_bresp),
+    .s_axil_bvalid      (s_axil_bvalid),
+    .s_axil_bready      (s_axil_bready),
+    .s_axil_araddr      (s_axil_araddr),
+    .s_axil_arvalid     (s_axil_arvalid),
+    .s_axil_arready     (s_axil_arready),
+    .s_axil_rdata       (s_axil_rdata),
+    .s_axil_rresp       (s_axil_rresp),
+    .s_axil_rvalid      (s_axil_rvalid),
+    .s_axil_rready      (s_axil_rready)
+  );
+
+  axil_master axil (
+    .clk     (cfg_clk),
+    .rst_n   (cfg_rst_n),
+    .awaddr  (s_axil_awaddr),
+    .awvalid (s_axil_awvalid),
+    .awready (s_axil_awready),
+    .wdata   (s_axil_wdata),
+    .wstrb   (s_axil_wstrb),
+    .wvalid  (s_axil_wvalid),
+    .wready  (s_axil_wready),
+    .bresp   (s_axil_bresp),
+    .bvalid  (s_axil_bvalid),
+    .bready  (s_axil_bready),
+    .araddr  (s_axil_araddr),
+    .arvalid (s_axil_arvalid),
+    .arready (s_axil_arready),
+    .rdata   (s_axil_rdata),
+    .rresp   (s_axil_rresp),
+    .rvalid  (s_axil_rvalid),
+    .rready  (s_axil_rready)
+  );
+
+  // clocks, cfg_clk toggles 0.3 ns after every core_clk rising edge
+  always #5 core_clk = !core_clk;
+
+  always @(posedge core_clk) begin
+    #0.3;
+    cfg_clk = !cfg_clk;
+  end
+
+  // beam monitor
+  longint core_cycle = 0;
+  int beats_out = 0;
+  int windows_out = 0;
+  longint last_beat_cycle = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (m_axis_beam_tvalid) begin
+      beats_out++;
+      last_beat_cycle = core_cycle;
+      if (m_axis_beam_tlast)
+        windows_out++;
+    end
+  end
+
+  // window opens, seen at the ring controller
+  int opens_seen = 0;
+
+  always @(posedge core_clk)
+    if (dut.u_ring_ctrl.event_window_opened)
+      opens_seen++;
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("ERROR %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles)
+      @(posedge core_clk);
+    #1;
+  endtask
+
+  // echo source
+  task automatic send_beat(input logic [63:0] data, input logic user, input logic last);
+    bit taken;
+    s_axis_echo_tdata = data;
+    s_axis_echo_tuser = user;
+    s_axis_echo_tlast = last;
+    s_axis_echo_tvalid = 1'b1;
+    forever begin
+      @(negedge core_clk);
+      taken = s_axis_echo_tready;
+      @(posedge core_clk);
+      #1;
+      if (taken)
+        break;
+    end
+    s_axis_echo_tvalid = 1'b0;
+    s_axis_echo_tuser = 1'b0;
+    s_axis_echo_tlast = 1'b0;
+  endtask
+
+  function automatic logic [63:0] header(input int tag);
+    logic [63:0] word;
+    word = '0;
+    word[9:0] = 10'(tag);
+    word[45:22] = 24'(tag * 7919);
+    word[61:46] = 16'(tag * 331);
+    return word;
+  endfunction
+
+  function automatic logic [63:0] sample_pair(input int tag, input int beat);
+    return {16'(tag * 3 + beat), 16'(beat * 5), 16'(tag), 16'(beat)};
+  endfunction
+
+  task automatic send_header(input int tag, input bit only);
+    send_beat(header(tag), 1'b1, only);
+  endtask
+
+  task automatic send_data(input int tag, input int first, input int last);
+    for (int j = first; j <= last; j++)
+      send_beat(sample_pair(tag, j), 1'b0, j == 63);
+  endtask
+
+  task automatic send_echo(input int tag);
+    send_header(tag, 1'b0);
+    send_data(tag, 0, 63);
+  endtask
+
+  // register access
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp);
+    axil.read(address, data, resp);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] resp);
+    axil.write(address, data, 4'hF, 0, 0, resp);
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output int value);
+    logic [31:0] data;
+    logic [1:0] resp;
+    reg_read(address, data, resp);
+    if (resp !== OKAY)
+      fail($sformatf("counter 0x%03h read gave response %0d", address, resp));
+    value = int'(data);
+  endtask
+
+  task automatic expect_counter(input logic [11:0] address, input string name, input int expected);
+    int value;
+    read_counter(address, value);
+    $display("  %-18s %0d (expected %0d)", name, value, expected);
+    if (value != expected)
+      fail($sformatf("%s is %0d, expected %0d", name, value, expected));
+  endtask
+
+  task automatic show_counters();
+    int value;
+    read_counter(ADDR_ECHOES_ACCEPTED, value);
+    $display("  ECHOES_ACCEPTED    %0d", value);
+    read_counter(ADDR_ECHOES_DROPPED, value);
+    $display("  ECHOES_DROPPED     %0d", value);
+    read_counter(ADDR_DROPPED_LOCKED, value);
+    $display("  DROPPED_LOCKED     %0d", value);
+    read_counter(ADDR_RESYNCS, value);
+    $display("  RESYNCS            %0d", value);
+    read_counter(ADDR_WINDOWS_OPENED, value);
+    $display("  WINDOWS_OPENED     %0d", value);
+    read_counter(ADDR_WINDOWS_DONE, value);
+    $display("  WINDOWS_DONE       %0d", value);
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    logic [1:0] resp;
+    for (int i = 0; i < 100; i++) begin
+      reg_read(ADDR_STATUS, status, resp);
+      if (resp === OKAY && status[1])
+        return;
+    end
+    fail("STATUS.CORE_READY did not rise");
+  endtask
+
+  task automatic wait_ring_idle(input int limit, output longint cycles);
+    logic [31:0] status;
+    logic [1:0] resp;
+    longint start;
+    start = core_cycle;
+    forever begin
+      reg_read(ADDR_STATUS, status, resp);
+      if (resp === OKAY && status[0])
+        break;
+      if (core_cycle - start > limit) begin
+        fail($sformatf("STATUS.RING_IDLE did not rise within %0d cycles", limit));
+        break;
+      end
+    end
+    cycles = core_cycle - start;
+  endtask
+
+  function automatic logic [63:0] pattern(input int bank, input int row);
+    return 64'((bank * 1024 + row + 1)) * 64'h9E37_79B9_7F4A_7C15;
+  endfunction
+
+  task automatic ring_write(input int bank, input int row, input logic [63:0] data, output logic [1:0] resp);
+    logic [1:0] local_resp;
+    reg_write(ADDR_RING_ADDR, 32'(bank << 10 | row), local_resp);
+    reg_write(ADDR_RING_WDATA_LO, data[31:0], local_resp);
+    reg_write(ADDR_RING_WDATA_HI, data[63:32], local_resp);
+    reg_write(ADDR_RING_WRITE, 32'h0, resp);
+  endtask
+
+  task automatic ring_read(input int bank, input int row, output logic [63:0] data, output logic [1:0] resp);
+    logic [1:0] local_resp;
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(ADDR_RING_ADDR, 32'(bank << 10 | row), local_resp);
+    reg_read(ADDR_RING_READ, low, resp);
+    reg_read(ADDR_RING_RDATA_HI, high, local_resp);
+    data = {high, low};
+  endtask
+
+  function automatic int slot_bank(input int slot, input int word);
+    return (slot + word) % 6;
+  endfunction
+
+  function automatic int slot_row(input int slot, input int word);
+    return 64 * (slot / 6) + word;
+  endfunction
+
+  task automatic start_up();
+    core_wait(4);
+    cfg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    core_wait(8);
+    wait_core_ready();
+  endtask
+
+  // gap of 600 pulses: the ring holds tags 200 to 263 (N = 263) and one
+  // window, then headers N+600 .. N+1024 arrive as header-only echoes and
+  // N+1025 (tag 264 modulo 1,024) as a full echo
+  task automatic case_gap_600();
+    int base = 200;
+    int newest = base + 63;
+    int opened_before;
+    int dropped_before;
+    int accepted_before;
+    int value;
+
+    for (int tag = base; tag <= newest; tag++)
+      send_echo(tag);
+    core_wait(9000);
+    $display("ring filled with tags %0d..%0d, windows out %0d", base, newest, windows_out);
+    expect_counter(ADDR_WINDOWS_OPENED, "WINDOWS_OPENED", 1);
+    read_counter(ADDR_ECHOES_DROPPED, dropped_before);
+    read_counter(ADDR_ECHOES_ACCEPTED, accepted_before);
+    opened_before = opens_seen;
+
+    for (int step = 600; step <= 1024; step++)
+      send_header((newest + step) % 1024, 1'b1);
+    core_wait(20);
+    $display("after headers N+600..N+1024 (tags %0d..%0d):", (newest + 600) % 1024, (newest + 1024) % 1024);
+    expect_counter(ADDR_RESYNCS, "RESYNCS", 1);
+    read_counter(ADDR_ECHOES_DROPPED, value);
+    $display("  dropped in the gap %0d (header table gives 425: 416 late, 9 duplicate)", value - dropped_before);
+    if (value - dropped_before != 425)
+      fail("gap drops differ from the header table");
+
+    send_echo((newest + 1025) % 1024);
+    core_wait(400);
+    read_counter(ADDR_ECHOES_ACCEPTED, value);
+    $display("  N+1025 accepted: %0d", value - accepted_before);
+    $display("  windows opened after the gap %0d, with only one echo received after it", opens_seen - opened_before);
+    if (opens_seen != opened_before)
+      fail($sformatf("%0d window(s) opened on 63 echoes from before the gap and 1 after it",
+                     opens_seen - opened_before));
+    show_counters();
+  endtask
+
+  // an echo eight places early: tags up to n = base + 62 in order, then
+  // n+9, n+1 .. n+8, n+10
+  task automatic case_early_by_eight();
+    int base = 300;
+    int n = base + 62;
+    int order [10];
+
+    for (int tag = base; tag <= n; tag++)
+      send_echo(tag);
+    core_wait(200);
+    expect_counter(ADDR_WINDOWS_OPENED, "WINDOWS_OPENED", 0);
+
+    order[0] = n + 9;
+    for (int i = 1; i <= 8; i++)
+      order[i] = n + i;
+    order[9] = n + 10;
+    foreach (order[i])
+      send_echo(order[i] % 1024);
+    core_wait(400);
+
+    $display("after n+9, n+1 .. n+8, n+10 (n = %0d):", n);
+    expect_counter(ADDR_RESYNCS, "RESYNCS", 1);
+    expect_counter(ADDR_ECHOES_DROPPED, "ECHOES_DROPPED", 0);
+    expect_counter(ADDR_WINDOWS_OPENED, "WINDOWS_OPENED", 10);
+    show_counters();
+  endtask
+
+  // core reset alone with a ring read outstanding, swept over the core cycle
+  // of the reset after the read's AR and over its phase to the cfg_clk edge
+  task automatic case_core_reset_ring_read();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [63:0] word;
+    logic [63:0] expected;
+    longint cycles;
+    realtime reset_time;
+    bit ack_at_reset;
+    bit waiting_at_reset;
+    int start_count;
+    int slverr_count = 0;
+    int okay_count = 0;
+
+    reg_write(ADDR_CONTROL, 32'h1, resp);
+    wait_ring_idle(2000, cycles);
+    expected = pattern(2, 77);
+    ring_write(2, 77, expected, resp);
+    if (resp !== OKAY)
+      fail($sformatf("ring write in the ring test gave response %0d", resp));
+
+    for (int delay = 0; delay < 8; delay++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        reg_write(ADDR_RING_ADDR, 32'(2 << 10 | 77), resp);
+        start_count = axil.ar_count;
+        fork
+          reg_read(ADDR_RING_READ, data, resp);
+          begin
+            wait (axil.ar_count != start_count);
+            repeat (delay)
+              @(posedge core_clk);
+            // 0.1 ns after a core edge lies just before a cfg_clk edge
+            #(phase == 0 ? 0.1 : 4.0);
+            ack_at_reset = dut.u_csr_core.response_valid;
+            waiting_at_reset = dut.u_csr.state == dut.u_csr.CORE_WAIT;
+            core_rst_n = 1'b0;
+            reset_time = $realtime;
+          end
+        join
+        $display("  delay %0d phase %0d: csr waiting %0d, ack %0d at reset, response %0d, data 0x%08h, rvalid %0.1f ns after reset",
+                 delay, phase, waiting_at_reset, ack_at_reset, resp, data, axil.read_valid_time - reset_time);
+        // an access that the core has already answered may still finish with OKAY
+        if (resp === SLVERR && waiting_at_reset)
+          slverr_count++;
+        else if (resp === OKAY && data === expected[31:0] && (ack_at_reset || !waiting_at_reset))
+          okay_count++;
+        else
+          fail($sformatf("delay %0d phase %0d: response %0d data 0x%08h with ack %0d at reset",
+                         delay, phase, resp, data, ack_at_reset));
+
+        core_wait(6);
+        reg_read(ADDR_RING_READ, data, resp);
+        if (resp !== SLVERR)
+          fail($sformatf("ring read in core reset gave response %0d", resp));
+        core_rst_n = 1'b1;
+        core_wait(4);
+        wait_core_ready();
+        wait_ring_idle(2000, cycles);
+        reg_write(ADDR_RING_ADDR, 32'(2 << 10 | 77), resp);
+        ring_read(2, 77, word, resp);
+        if (resp !== OKAY || word !== expected)
+          fail($sformatf("ring read after the reset gave response %0d data 0x%016h", resp, word));
+      end
+    end
+    $display("  outcomes: %0d SLVERR, %0d OKAY with the right data (answered before reset), %0d errors",
+             slverr_count, okay_count, errors);
+  endtask
+
+  // (a) a late echo opens nine windows, the ring test is entered while the
+  // first is transformed
+  task automatic case_test_open_windows();
+    int base = 100;
+    int late = base + 63;
+    logic [1:0] resp;
+    logic [63:0] word;
+    longint cycles;
+    int windows_at_idle;
+    int beats_at_exit;
+    int queue_at_idle;
+    int bad = 0;
+
+    for (int tag = base; tag <= base + 71; tag++)
+      if (tag != late)
+        send_echo(tag);
+    send_echo(late);
+    wait (opens_seen == 9 || core_cycle > 200_000);
+    core_wait(200);
+    $display("late echo %0d in, %0d windows opened, %0d pending", late, opens_seen,
+             dut.u_ring_ctrl.queue_count);
+
+    reg_write(ADDR_CONTROL, 32'h1, resp);
+    wait_ring_idle(20_000, cycles);
+    windows_at_idle = windows_out;
+    queue_at_idle = dut.u_ring_ctrl.queue_count;
+    $display("ring idle %0d cycles after entry: windows out %0d, pending %0d, running %0d",
+             cycles, windows_at_idle, queue_at_idle, dut.u_ring_ctrl.running);
+    if (windows_at_idle != 1)
+      fail($sformatf("%0d windows sent by RING_IDLE, expected the running one only", windows_at_idle));
+    if (queue_at_idle != 0 || dut.u_ring_ctrl.running)
+      fail("windows still pending or running at RING_IDLE");
+
+    for (int row = 0; row < 1024; row += 37)
+      for (int bank = 0; bank < 6; bank++) begin
+        ring_write(bank, row, pattern(bank, row), resp);
+        if (resp !== OKAY)
+          bad++;
+      end
+    for (int row = 0; row < 1024; row += 37)
+      for (int bank = 0; bank < 6; bank++) begin
+        ring_read(bank, row, word, resp);
+        if (resp !== OKAY || word !== pattern(bank, row))
+          bad++;
+      end
+    if (bad != 0)
+      fail($sformatf("%0d ring test accesses failed", bad));
+
+    reg_write(ADDR_CONTROL, 32'h0, resp);
+    beats_at_exit = beats_out;
+    core_wait(20_000);
+    $display("after exit: %0d beats and %0d windows out (%0d beats since exit)", beats_out, windows_out,
+             beats_out - beats_at_exit);
+    if (beats_out != beats_at_exit)
+      fail($sformatf("%0d beats sent after the ring test ended", beats_out - beats_at_exit));
+    show_counters();
+    expect_counter(ADDR_WINDOWS_DONE, "WINDOWS_DONE", 1);
+  endtask
+
+  // (b) the ring test is entered 20 beats into an echo with the transform
+  // idle, and the source pauses for 3,000 cycles before the rest
+  task automatic case_test_paused_echo();
+    int base = 500;
+    logic [31:0] status;
+    logic [1:0] resp;
+    logic [63:0] word;
+    longint cycles;
+    int slot;
+    int idle_in_pause = 0;
+    int refused_in_pause = 0;
+    int polls = 0;
+    int bad = 0;
+    longint pause_end;
+
+    for (int tag = base; tag < base + 3; tag++)
+      send_echo(tag);
+    send_header(base + 3, 1'b0);
+    send_data(base + 3, 0, 19);
+    slot = dut.u_echo_demux.slot;
+    reg_write(ADDR_CONTROL, 32'h1, resp);
+    $display("ring test entered after 20 beats of echo %0d (slot %0d), transform idle %0d", base + 3, slot,
+             dut.u_xform_seq.idle);
+
+    pause_end = core_cycle + 3000;
+    while (core_cycle < pause_end) begin
+      reg_read(ADDR_STATUS, status, resp);
+      polls++;
+      if (status[0])
+        idle_in_pause++;
+      reg_read(ADDR_RING_READ, status, resp);
+      if (resp === SLVERR)
+        refused_in_pause++;
+    end
+    $display("  in the pause: RING_IDLE high in %0d of %0d polls, ring reads refused %0d of %0d",
+             idle_in_pause, polls, refused_in_pause, polls);
+    if (idle_in_pause != 0)
+      fail("STATUS.RING_IDLE rose while an echo was half received");
+
+    send_data(base + 3, 20, 63);
+    wait_ring_idle(20_000, cycles);
+    $display("  ring idle %0d cycles after the echo resumed", cycles);
+
+    for (int w = 0; w < 64; w++) begin
+      ring_write(slot_bank(slot, w), slot_row(slot, w), pattern(slot_bank(slot, w), slot_row(slot, w)), resp);
+      if (resp !== OKAY)
+        bad++;
+    end
+
+    send_echo(base + 4);
+    core_wait(400);
+
+    for (int w = 0; w < 64; w++) begin
+      ring_read(slot_bank(slot, w), slot_row(slot, w), word, resp);
+      if (resp !== OKAY || word !== pattern(slot_bank(slot, w), slot_row(slot, w)))
+        bad++;
+    end
+    $display("  %0d of 128 pattern accesses on slot %0d failed", bad, slot);
+    if (bad != 0)
+      fail("test patterns in the paused echo's slot did not survive");
+    expect_counter(ADDR_ECHOES_DISCARDED, "ECHOES_DISCARDED", 1);
+    expect_counter(ADDR_ECHOES_ACCEPTED, "ECHOES_ACCEPTED", 4);
+    reg_write(ADDR_CONTROL, 32'h0, resp);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "none";
+    axil.drive_delay = 1.0;
+    start_up();
+    case (case_name)
+      "gap_600": case_gap_600();
+      "early_by_eight": case_early_by_eight();
+      "core_reset_ring_read": case_core_reset_ring_read();
+      "test_open_windows": case_test_open_windows();
+      "test_paused_echo": case_test_paused_echo();
+      default: fail($sformatf("unknown case %s", case_name));
+    endcase
+    finish_case();
+  end
+
+  initial begin
+    core_wait(2_000_000);
+    fail("case did not finish in 2,000,000 cycles");
+    finish_case();
+  end
+
+  task automatic finish_case();
+    errors += axil.errors;
+    if (errors == 0)
+      $display("CASE %s PASS", case_name);
+    else
+      $display("CASE %s FAIL (%0d errors)", case_name, errors);
+    $finish;
+  endtask
+
+endmodule
