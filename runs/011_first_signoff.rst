@@ -3,8 +3,9 @@
 
 ``signoff run signoff/lohr_ddp.toml --record -j 6`` was run at commit
 a3b4e7c on the final database and GDS of run 010, before the ECO stage
-existed. It is the first run of every check on a routed layout, and its
-figures are in ``runs/signoff.csv``.
+existed. It is the first run of every check on a routed layout. Its DRC
+had not ended when this record was written, so the run has no verdict yet
+and ``runs/signoff.csv`` has not been written.
 
 Results
 -------
@@ -53,8 +54,10 @@ Results
      - 41 pins over the slew limit and 8 over the capacitance limit at slow,
        all on the read-data nets of bank 0
    * - drc
-     - see below
-     -
+     - not ended
+     - the front-end, back-end and well rule sets and four of the kit's six
+       extra rule sets ended with no marker; the other two extra sets were
+       still running after three hours, on one core each
 
 Causes
 ------

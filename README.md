@@ -43,7 +43,7 @@ lists each miss with its figure.
 | detailed routing, antennas | no violation | none | signoff routing and antenna, run 011 |
 | static IR drop | at most 3% per rail | met | signoff ir, run 011 |
 | LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 011 |
-| DRC | no marker | see run 011 | signoff drc, run 011 |
+| DRC | no marker | the front-end, back-end and well rule sets found no marker; two of the kit's extra rule sets had not ended after three hours | signoff drc, run 011 (unfinished) |
 | router-region track use, Metal2 to Metal5 | at most 90% | 85.0% Metal2, 76.4% Metal3, 42.8% Metal4, 32.4% Metal5 | run 010 (`flow/scripts/track_use.tcl`) |
 | line and branch coverage | 90% | 98.8% lines, 96.6% branches | signoff coverage, run 011 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff mutants, run 011 |
@@ -57,8 +57,7 @@ its cases, the Murphi models of the ring protocol, the full RTL with one lane
 (frozen), the twelve-run testbench, the constraints for func and shift, and
 the flow from ORFS synthesis through the project's own floorplan, grid,
 scan, placement, clock tree, global route, detailed route, ECO and finish
-stages to GDS. Run records are in `runs/`, and the sign-off figures of
-recorded runs in `runs/signoff.csv`.
+stages to GDS. Run records are in `runs/`.
 
 Open:
 
@@ -69,6 +68,12 @@ Open:
 - `make signoff` from a clean checkout was run up to the first detailed-route
   pass at commit `ebfbdf8` and then stopped to free the machine, so it has not
   yet run to its end, and the ECO stage came after it;
+- three cases of the second review hold on the frozen RTL (DR-12 to DR-14
+  in `doc/design_review.rst`): a gap of 512 or more pulses mixes old and new
+  echoes in a window, an echo eight places early resynchronizes the ring, and
+  a reset asserted alone changes registers that the other clock domain
+  samples without a synchronizer. `make directed` runs their tests, and
+  two of them fail;
 - `LANES = 2` is not implemented and stops elaboration (one lane was chosen at
   the first synthesis);
 - four mutant survivors, with reasons in `doc/verification.rst`. Bit 22 of
