@@ -17,9 +17,10 @@ The picture is the routed database of run 010 before the ECO stage
 
 The block is **not signed off**. The RTL is frozen at commit `7858d96`
 with the outline below. Run 010 took it from synthesis to GDS, and the first
-whole `signoff` run on that GDS (run 011) passed every check but `slack`
-(hold), `clocks` (two clock pins), `electrical` (bank 0's read-data nets) and
-`structure` (two constant response bits, now listed as intended). The ECO
+whole `signoff` run on that GDS (run 011) passed every check that ended
+except `slack` (hold), `clocks` (two clock pins), `electrical` (bank 0's
+read-data nets) and `structure` (two constant response bits, now listed as
+intended). Its DRC had not ended after three hours. The ECO
 stage then repaired the routed database (run 012). Its timing and layout
 sign-off (run 013) leaves hold at -0.012 ns on three endpoints at fast, one
 clock pin at 160 ps and two pins 2% over the slew limit. The ECO's margins
