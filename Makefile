@@ -59,5 +59,5 @@ signoff: gds views
 	openroad -no_init -no_splash -exit -python scripts/power_sources.py build/flow/6_final.odb build/power_sources.toml
 	cmp build/power_sources.toml signoff/lohr_ddp.power.toml
 	cat build/flow/reports/clock_tree.txt
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS)
 

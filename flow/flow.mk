@@ -3,7 +3,7 @@ LOHR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 LOHR_BUILD := $(LOHR_ROOT)/build/flow
 LOHR_FLOW := $(LOHR_ROOT)/flow
 LOHR_SDC := $(LOHR_ROOT)/constraints/lohr_ddp.sdc
-LOHR_THREADS := 8
+LOHR_THREADS := 12
 
 export LOHR_ROOT LOHR_BUILD LOHR_SDC
 

@@ -106,12 +106,13 @@ Murphi models, outside CI), the flow stages `make synth floorplan pdn place
 picture cts groute route eco final gds final-picture`, `make views` (the
 hand-off set, `doc/integration.rst`), `make xcheck` and `make scan-shift`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS (about four
-hours on 8 threads), writes the views, runs the project's own checks on the
+`make signoff` rebuilds everything from a clean checkout to GDS (the flow runs
+on 12 threads, `LOHR_THREADS`; results repeat at a fixed count), writes the views, runs the project's own checks on the
 final database (four-state check after reset, scan shift through the four
 chains, utilization, keep-out and layer checks, track use, the IR feed points
 against `signoff/lohr_ddp.power.toml`, and the clock skew and insertion
-report) and then `signoff run signoff/lohr_ddp.toml`.
+report) and then `signoff run signoff/lohr_ddp.toml --record`, which writes
+`runs/signoff.csv`.
 
 `build/` holds every result and is not committed; every stage reruns when the
 content of its inputs changes.
