@@ -31,6 +31,7 @@ module ring_ctrl (
 
   localparam int SLOTS = 96;
   localparam int QUEUE_DEPTH = 33;
+  localparam int GAP_CYCLES = 2_844_416;
   localparam logic [1:0] SLOT_EMPTY = 2'd0;
   localparam logic [1:0] SLOT_WRITING = 2'd1;
   localparam logic [1:0] SLOT_COMPLETE = 2'd2;
@@ -62,10 +63,15 @@ module ring_ctrl (
   logic       test_active;
   logic       ring_test_q;
   logic       ring_test_exit;
+  logic [21:0] gap_count;
+  logic       gap_expired;
 
   // CONTROL.RING_TEST comes from a cfg_clk register, so it is registered here
   // before it reaches the slot states
   assign ring_test_exit = ring_test_q & !test_active;
+
+  // header gap timer
+  assign gap_expired = gap_count == 22'(GAP_CYCLES - 1);
 
   // header classification
   logic [9:0] tag_distance;
@@ -82,9 +88,9 @@ module ring_ctrl (
 
   assign tag_distance = header_tag - newest_tag;
   assign tag_ahead = !tag_distance[9] & (tag_distance != 10'd0);
-  assign near_ahead = tag_ahead & (tag_distance <= 10'd8);
+  assign near_ahead = tag_ahead & (tag_distance <= 10'd9);
   assign near_behind = tag_distance >= 10'd1016;
-  assign resync = resync_pending | ring_test_exit | (tag_ahead & !near_ahead);
+  assign resync = resync_pending | ring_test_exit | gap_expired | (tag_ahead & !near_ahead);
 
   // A resynchronizing header takes the slot nine after the newest. Headers up
   // to eight behind it then land on the ring's oldest slots, never on a slot
@@ -222,7 +228,7 @@ module ring_ctrl (
   logic clear_all;
 
   assign header_resync = header_valid & resync;
-  assign clear_all = header_resync | ring_test_exit;
+  assign clear_all = header_resync | ring_test_exit | gap_expired;
 
   // an advance by d clears the d - 1 slots after the old newest, which lie in two groups of eight
   logic [6:0]  skip_start;
@@ -289,7 +295,7 @@ module ring_ctrl (
     end else begin
       if (header_valid)
         resync_pending <= 1'b0;
-      else if (ring_test_exit)
+      else if (ring_test_exit || gap_expired)
         resync_pending <= 1'b1;
 
       if (header_valid && (resync || near_ahead)) begin
@@ -311,6 +317,17 @@ module ring_ctrl (
         run_length <= frontier_complete ? run_next : 7'd0;
       end
     end
+  end
+
+  // A tag 512 or more ahead reads as behind, so a long gap is found by time.
+  // The count holds at zero while a resynchronization is due anyway.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      gap_count <= 22'd0;
+    else if (header_valid || resync_pending)
+      gap_count <= 22'd0;
+    else
+      gap_count <= gap_count + 22'd1;
   end
 
   // decision, events and ring test

@@ -22,6 +22,10 @@ HALT_DELAY = 32
 OPEN_MARGIN = 100
 RELEASE_MARGIN = 300
 
+# a header that follows the previous one by this many cycles finds every slot
+# invalidated, because a tag 512 or more ahead reads as behind
+GAP_CYCLES = 256 * 11111
+
 NEVER = 1 << 62
 
 COUNTERS = ('accepted', 'dropped', 'locked', 'resyncs', 'opened', 'truncated')
@@ -85,6 +89,7 @@ class Processor:
         self.halts = []
         self.output_halt = None
         self.ring_test = False
+        self.last_header = None
 
     # transform timing
 
@@ -162,12 +167,20 @@ class Processor:
             pending = sum(1 for queued in self.ring.windows if queued.start is None)
             assert pending <= PENDING_MAX, 'pending queue overflow'
 
+    # header gap
+
+    def gap_end(self):
+        if self.last_header is None or self.ring.needs_resync:
+            return NEVER
+        return self.last_header + GAP_CYCLES
+
     def advance(self, limit):
         while True:
             completion = self.completions[0][0] if self.completions else NEVER
             xform = self.next_xform_event()
             frontier = self.frontier_time if self.frontier_awake else NEVER
-            time = min(completion, xform, frontier)
+            gap = self.gap_end()
+            time = min(completion, xform, frontier, gap)
             if time > limit or time == NEVER:
                 return
             if time == completion:
@@ -177,8 +190,10 @@ class Processor:
                     self.wake(time)
             elif time == xform:
                 self.xform_event(time)
-            else:
+            elif time == frontier:
                 self.frontier_step(time)
+            else:
+                self.ring.invalidate()
 
     # echo input
 
@@ -203,6 +218,7 @@ class Processor:
         self.advance(decide_time)
         echo = self.demux.start(header, False)
         decision = self.ring.decide(header.tag, echo)
+        self.last_header = decide_time
         echo.kept = decision.outcome == ACCEPTED
         echo.slot = decision.slot
         self.decisions.append(DecisionRecord(decide_time, self.epoch, header.tag, decision.outcome,

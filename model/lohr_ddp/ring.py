@@ -7,6 +7,7 @@ WORDS = 64
 BANKS = 6
 SPAN = 64
 REORDER = 8
+AHEAD = REORDER + 1
 PENDING_MAX = 33
 RESYNC_STEP = REORDER + 1
 
@@ -103,7 +104,8 @@ class RingControl:
 
     def decide(self, tag, echo=None):
         d = distance(tag, self.newest_tag)
-        resync = self.needs_resync or d > REORDER
+        # an echo may come eight places early, which puts it nine ahead
+        resync = self.needs_resync or d > AHEAD
         if resync:
             self.resynchronize(tag)
         elif d == 0 or d < -REORDER:

@@ -76,7 +76,7 @@ def test_duplicate_of_newest(ring):
     assert accept(ring, 109)[0].outcome == DUPLICATE
 
 
-@pytest.mark.parametrize('ahead', range(1, 9))
+@pytest.mark.parametrize('ahead', range(1, 10))
 def test_ahead_becomes_newest(ring, ahead):
     decision, _ = accept(ring, 109 + ahead)
     assert decision.outcome == ACCEPTED and not decision.resync
@@ -108,7 +108,7 @@ def test_late(ring, behind):
     assert ring.newest_tag == 109
 
 
-@pytest.mark.parametrize('ahead', [9, 10, 300, 511])
+@pytest.mark.parametrize('ahead', [10, 11, 300, 511])
 def test_far_ahead_resynchronizes(ring, ahead):
     decision, _ = accept(ring, 109 + ahead)
     assert decision.resync and decision.outcome == ACCEPTED
@@ -131,6 +131,23 @@ def test_frontier_waits_for_reordered_echo():
     assert opened == []
     opened = fill(ring, [63])
     assert [window.last_tag for window in opened] == list(range(63, 72))
+
+
+def test_echo_eight_places_early():
+    ring = RingControl()
+    fill(ring, range(300, 363))
+    opened = fill(ring, [371] + list(range(363, 371)) + [372])
+    assert ring.frontier == 373
+    assert [window.last_tag for window in opened] == list(range(363, 373))
+
+
+def test_skipped_pulses_of_an_advance_by_nine_are_missing():
+    ring = RingControl()
+    fill(ring, range(0, 63))
+    opened = fill(ring, [71, 72])
+    assert opened == [] and ring.frontier == 64 and ring.run == 0
+    opened = fill(ring, range(73, 135))
+    assert [window.first_tag for window in opened] == [71]
 
 
 def test_truncated_echo_is_missing():

@@ -1,7 +1,7 @@
 import numpy as np
 
 from lohr_ddp.align import align_echo, pack_sample, rotate, unpack_sample
-from lohr_ddp.core import Processor, window_beats
+from lohr_ddp.core import GAP_CYCLES, Processor, window_beats
 from lohr_ddp.output import window_crc
 from lohr_ddp.ring import ACCEPTED, DUPLICATE
 from lohr_ddp.stream import CORE_RESET, RING_TEST, TLAST, TUSER, Beat, Header, pack_header, unpack_header
@@ -138,3 +138,52 @@ def test_core_reset_clears_state():
     assert result.counters['accepted'] == 2 and result.counters['resyncs'] == 1
     assert result.decisions[10].echo.complete is False
     assert len(result.resets) == 1
+
+
+def gap_stream(first, count, gap, after):
+    beats = []
+    for tag in range(first, first + count):
+        beats += echo_beats(tag, idle=100)
+    beats += echo_beats(after, idle=gap)
+    for tag in range(after + 1, after + 64):
+        beats += echo_beats(tag, idle=100)
+    return beats
+
+
+def header_spacing(beats, index):
+    decisions = run(beats).decisions
+    return decisions[index].time - decisions[index - 1].time
+
+
+def test_long_gap_resynchronizes():
+    beats = gap_stream(200, 64, GAP_CYCLES, 200 + 63 + 600)
+    result = run(beats)
+    gap_header = result.decisions[64]
+    assert gap_header.resync and gap_header.outcome == ACCEPTED
+    assert result.counters['resyncs'] == 2 and result.counters['dropped'] == 0
+    assert [w.first_tag for w in result.delivered] == [200, (200 + 63 + 600) % 1024]
+
+
+def test_gap_after_tag_wrap_keeps_no_old_echo():
+    newest = 263
+    beats = gap_stream(200, 64, GAP_CYCLES, newest + 1025)
+    result = run(beats)
+    assert result.decisions[64].resync
+    assert [w.first_tag for w in result.delivered] == [200, (newest + 1025) % 1024]
+
+
+def test_gap_threshold_is_exact():
+    after = 264
+    probe = gap_stream(200, 64, GAP_CYCLES - 1000, after)
+    idle = GAP_CYCLES - 1000 + GAP_CYCLES - header_spacing(probe, 64)
+    short = gap_stream(200, 64, idle - 1, after)
+    assert header_spacing(short, 64) == GAP_CYCLES - 1
+    result = run(short)
+    assert not result.decisions[64].resync and result.decisions[64].outcome == ACCEPTED
+    assert [w.last_tag for w in result.delivered][:2] == [263, 264]
+
+    exact = gap_stream(200, 64, idle, after)
+    assert header_spacing(exact, 64) == GAP_CYCLES
+    result = run(exact)
+    assert result.decisions[64].resync
+    assert [w.first_tag for w in result.delivered] == [200, 264]

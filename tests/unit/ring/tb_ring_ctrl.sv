@@ -65,6 +65,8 @@ module tb_ring_ctrl;
 
   typedef enum int {ACCEPTED, RESYNC, DUPLICATE, LATE, LOCKED, RESYNC_LOCKED} outcome_t;
 
+  localparam int GAP_CYCLES = 2_844_416;
+
   int errors = 0;
   int decisions = 0;
   int windows_opened = 0;
@@ -178,15 +180,21 @@ module tb_ring_ctrl;
     header(96, LATE, -1);
     header(105 + 1024 - 512, LATE, -1);
     header(113, ACCEPTED, 13);
-    header(122, RESYNC, 22);
+    header(122, ACCEPTED, 22);
+    if (state_of(0) != 2'd1 || state_of(13) != 2'd1)
+      fail("an advance by nine cleared the ring");
+    for (int i = 14; i < 22; i++)
+      if (state_of(i) != 2'd0)
+        fail($sformatf("slot %0d skipped by nine not cleared", i));
+    header(132, RESYNC, 31);
     for (int i = 0; i < 96; i++)
-      if (state_of(i) != ((i == 22) ? 2'd1 : 2'd0))
+      if (state_of(i) != ((i == 31) ? 2'd1 : 2'd0))
         fail($sformatf("slot %0d state %0d after resync", i, state_of(i)));
-    header(122 + 511, RESYNC, 31);
-    header((122 + 511 + 512) % 1024, LATE, -1);
-    header(1023, RESYNC, 40);
-    header(2, ACCEPTED, 43);
-    header(1022, ACCEPTED, 39);
+    header(132 + 511, RESYNC, 40);
+    header((132 + 511 + 512) % 1024, LATE, -1);
+    header(1023, RESYNC, 49);
+    header(2, ACCEPTED, 52);
+    header(1022, ACCEPTED, 48);
     header(1017, LATE, -1);
     $display("decision table: %0d headers, %0d errors", decisions, errors);
 
@@ -369,6 +377,19 @@ module tb_ring_ctrl;
         fail($sformatf("slot %0d state %0d after the ring test", i, state_of(i)));
     header(base_tag + 70, RESYNC, -1);
     header(base_tag + 71, ACCEPTED, -1);
+
+    // header gap, one cycle short of the limit, at the limit, and past it
+    repeat (GAP_CYCLES - 3) tick();
+    header(base_tag + 72, ACCEPTED, -1);
+    repeat (GAP_CYCLES - 2) tick();
+    header(base_tag + 73, RESYNC, -1);
+    repeat (GAP_CYCLES + 8) tick();
+    for (int i = 0; i < 96; i++)
+      if (state_of(i) != 2'd0)
+        fail($sformatf("slot %0d state %0d after a header gap", i, state_of(i)));
+    header(base_tag + 74, RESYNC, -1);
+    header(base_tag + 75, ACCEPTED, -1);
+    $display("header gap: %0d errors so far", errors);
 
     repeat (4) tick();
     if (errors == 0)
