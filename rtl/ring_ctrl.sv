@@ -70,9 +70,6 @@ module ring_ctrl (
   // before it reaches the slot states
   assign ring_test_exit = ring_test_q & !test_active;
 
-  // header gap timer
-  assign gap_expired = gap_count == 22'(GAP_CYCLES - 1);
-
   // header classification
   logic [9:0] tag_distance;
   logic       tag_ahead;
@@ -321,13 +318,19 @@ module ring_ctrl (
 
   // A tag 512 or more ahead reads as behind, so a long gap is found by time.
   // The count holds at zero while a resynchronization is due anyway.
+  // gap_expired is registered a cycle ahead to keep the compare off the
+  // header decision path, and is high in the cycle GAP_CYCLES after a header.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       gap_count <= 22'd0;
-    else if (header_valid || resync_pending)
-      gap_count <= 22'd0;
-    else
-      gap_count <= gap_count + 22'd1;
+      gap_expired <= 1'b0;
+    end else begin
+      if (header_valid || resync_pending)
+        gap_count <= 22'd0;
+      else
+        gap_count <= gap_count + 22'd1;
+      gap_expired <= !header_valid && !resync_pending && (gap_count == 22'(GAP_CYCLES - 2));
+    end
   end
 
   // decision, events and ring test
