@@ -381,14 +381,16 @@ module tb_ring_ctrl;
     // header gap, one cycle short of the limit, at the limit, and past it
     repeat (GAP_CYCLES - 3) tick();
     header(base_tag + 72, ACCEPTED, -1);
+    header(base_tag + 73, ACCEPTED, -1);
     repeat (GAP_CYCLES - 2) tick();
-    header(base_tag + 73, RESYNC, -1);
+    header(base_tag + 74, RESYNC, -1);
+    header(base_tag + 75, ACCEPTED, -1);
     repeat (GAP_CYCLES + 8) tick();
     for (int i = 0; i < 96; i++)
       if (state_of(i) != 2'd0)
         fail($sformatf("slot %0d state %0d after a header gap", i, state_of(i)));
-    header(base_tag + 74, RESYNC, -1);
-    header(base_tag + 75, ACCEPTED, -1);
+    header(base_tag + 76, RESYNC, -1);
+    header(base_tag + 77, ACCEPTED, -1);
     $display("header gap: %0d errors so far", errors);
 
     repeat (4) tick();
