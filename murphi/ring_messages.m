@@ -280,8 +280,11 @@ begin
     undefine run;
     undefine last_window_tag;
   else
+    -- The last window's tag is dropped a whole ring behind, because one more
+    -- advance of REORDER + 1 would take it past half the tag space, where it
+    -- reads as ahead.
     if !isundefined(last_window_tag) then
-      if distance(last_window_tag, newest) < -SLOTS then
+      if distance(last_window_tag, newest) <= -SLOTS then
         undefine last_window_tag;
       end;
     end;
@@ -367,10 +370,10 @@ begin
     return in_flight(resync_slot());
   end;
   d := distance(h, newest);
-  if d > REORDER then
+  if d > REORDER + 1 then
     return in_flight(resync_slot());
   end;
-  for k: 1..REORDER do
+  for k: 1..REORDER + 1 do
     if k <= d & in_flight(slot_plus(newest_slot, k)) then
       return true;
     end;
@@ -422,13 +425,13 @@ end;
 ruleset h: tag_t do
   -- Every header more than REORDER + 1 behind is dropped alike, so only the
   -- nearest late one is offered. A far header takes the same slot at any
-  -- distance, and only REORDER + 1 ahead is offered to keep the run under
+  -- distance, and only REORDER + 2 ahead is offered to keep the run under
   -- five minutes.
   rule "header"
     !quiet & demux_mode = IDLE & !(flight_count > 0 & flight[0].crossed = CROSSINGS)
     & !frontier_stale() & !wraps_onto_flight(h)
     & (!synced | ring_test
-       | (distance(h, newest) >= -REORDER - 1 & distance(h, newest) <= REORDER + 1))
+       | (distance(h, newest) >= -REORDER - 1 & distance(h, newest) <= REORDER + 2))
   ==>
   var d: distance_t;
   begin
@@ -447,10 +450,10 @@ ruleset h: tag_t do
       d := distance(h, newest);
       if d = 0 | d < -REORDER then
         demux_mode := SKIP;
-      elsif d > REORDER then
+      elsif d > REORDER + 1 then
         resynchronize(h);
       elsif d > 0 then
-        for k: 1..REORDER - 1 do
+        for k: 1..REORDER do
           if k < d then
             slot_state[slot_plus(newest_slot, k)] := EMPTY;
           end;
@@ -634,6 +637,19 @@ begin
   tidy();
 end;
 
+-- The gap timer expires long after the last header, so no frontier jump is
+-- due and every word that crossed a header has landed. It may also expire
+-- during the ring test, but the exit clears the same slots.
+rule "header gap"
+  !quiet & synced & !ring_test & !frontier_stale()
+  & (flight_count = 0 | flight[0].crossed = 0)
+==>
+begin
+  clear_slots();
+  synced := false;
+  tidy();
+end;
+
 -- Once the inputs stop, every internal rule makes progress and none can
 -- fire forever, so a state in which nothing but this rule can fire must be
 -- settled. A quiet state that is not settled is reported as stuck.
@@ -658,7 +674,7 @@ begin
 end;
 
 invariant "frontier within a ring and one advance"
-  synced -> frontier_distance() >= -(SLOTS - 1 + REORDER) & frontier_distance() <= 1;
+  synced -> frontier_distance() >= -(SLOTS + REORDER) & frontier_distance() <= 1;
 
 invariant "pending queue bounded"
   pending_count <= QUEUE;

@@ -96,10 +96,10 @@ begin
     case 0: return 1;
     case 1: return -1;
     case 2: return 0;
-    case 3: return REORDER;
+    case 3: return REORDER + 1;
     case 4: return -REORDER;
   else
-    return REORDER + 1;
+    return REORDER + 2;
   end;
 end;
 
@@ -294,8 +294,11 @@ begin
     undefine demux_next;
     undefine demux_rest;
   end;
+  -- The last window's tag is dropped a whole ring behind, because one more
+  -- advance of REORDER + 1 would take it past half the tag space, where it
+  -- reads as ahead.
   if synced & !isundefined(last_window_tag) then
-    if distance(last_window_tag, newest) < -SLOTS then
+    if distance(last_window_tag, newest) <= -SLOTS then
       undefine last_window_tag;
     end;
   end;
@@ -387,7 +390,7 @@ begin
   end;
 
   d := distance(h, newest);
-  if d > REORDER then
+  if d > REORDER + 1 then
     resynchronize(h);
   elsif d = 0 | d < -REORDER then
     demux_mode := SKIP;
@@ -580,4 +583,4 @@ invariant "complete only after the last word is in its bank"
   end;
 
 invariant "frontier within a ring and one advance"
-  synced -> frontier_distance() >= -(SLOTS - 1 + REORDER) & frontier_distance() <= 1;
+  synced -> frontier_distance() >= -(SLOTS + REORDER) & frontier_distance() <= 1;
