@@ -110,9 +110,9 @@ Second review
 -------------
 
 A second reading of the plan gave four more cases. Each has a directed test
-in ``tests/directed/`` (``make directed``), run on the frozen RTL. Three
-held, and their fixes are open, because each changes the header rules or the
-reset scheme of the frozen RTL.
+in ``tests/directed/`` (``make directed``), first run on the frozen RTL.
+Three held there. DR-12 and DR-13 are now fixed in ``ring_ctrl``, and DR-14
+is open, because it changes the reset scheme.
 
 .. list-table::
    :header-rows: 1
@@ -128,20 +128,32 @@ reset scheme of the frozen RTL.
        until the tag wraps, and the first echo accepted then completes a
        window with 63 echoes from before the gap.
      - serious
-     - open. The specification does not yet say what a long gap requires.
-       A gap timer in core_clk cycles that invalidates every slot and makes
-       the next header resynchronize is the intended fix.
-     - ``gap_600`` fails: 425 headers dropped, then one window of 63 old
-       echoes and one new one
+     - fixed. ``ring_ctrl`` counts core_clk cycles from each header, and
+       when the header gap of the specification passes without one, it
+       invalidates every slot and the next header resynchronizes, whatever
+       its tag.
+     - the model tests ``test_long_gap_resynchronizes``,
+       ``test_gap_after_tag_wrap_keeps_no_old_echo`` and
+       ``test_gap_threshold_is_exact`` and the header gap part of the
+       ring_ctrl unit bench pass, and the Murphi message model's
+       ``header gap`` rule finds no error. ``gap_600`` still fails. It sends
+       the 425 headers about 9,000 cycles after the last echo, far short of
+       the header gap, so the RTL decides them by tag as specified and opens
+       the window on N + 1025. Its expected counts also follow the earlier
+       rules (see :doc:`verification`)
    * - DR-13
      - An echo eight places early (d = 9) resynchronizes the table, so the
        63 echoes already held are lost and ten windows do not open, although
        the order is within the eight-pulse reordering of the requirements.
      - serious
-     - open. Accepting 1 to 9 ahead as normal, and resynchronizing only from
-       10 ahead, is the intended fix.
-     - ``early_by_eight`` fails: two resynchronizations, no window where ten
-       are due
+     - fixed. A header 1 to 9 ahead is accepted and becomes the newest, and
+       only 10 to 511 ahead resynchronizes. The eight pulses it skips stay
+       within the frontier's wait of 8, and the ring still fills at most 81
+       of 96 slots.
+     - ``early_by_eight`` passes (one resynchronization, no drop, ten
+       windows), and so do the model test ``test_echo_eight_places_early``
+       and the ring_ctrl unit bench. Both Murphi models find no error, but
+       take longer than the five-minute limit of ``make model``
    * - DR-14
      - One reset asserted alone changes registers that the other, running
        domain samples without a synchronizer (``csr_core`` response flags

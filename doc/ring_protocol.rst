@@ -26,10 +26,10 @@ The sizes are the smallest at which windows overlap in the lock span, the slot
 counter and the tag wrap within one window's lifetime, and a reordered echo
 can meet a reused slot. They keep three relations of the real design. The
 ring is no longer than two windows (96 < 2 x 64 + 1), so two pending windows
-never leave a gap inside the lock span. Half the tag space is larger than the
-ring plus the reorder distance less one, so a frontier that lags by almost a
-whole ring plus one advance is still seen as behind. The tag space is not a
-multiple of the slot count.
+never leave a gap inside the lock span. Half the tag space is at least the
+ring less one plus the largest advance (R + 1), so a frontier that lags by
+almost a whole ring plus one advance is still seen as behind. The tag space
+is not a multiple of the slot count.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +94,9 @@ A resynchronizing header clears every slot and takes the slot R + 1 after the
 newest slot (nine slots on in the real design). This holds for the first
 header after core reset (the slot counter starts at 87, so the header takes
 slot 0), for the first header after the ring test (the counter keeps its value
-through the test) and for a header 9 to 511 ahead. The decision never waits,
+through the test), for the first header after a header gap and for a header
+10 to 511 ahead. A header up to R + 1 ahead (9 in the real design) is
+accepted and becomes the newest. The decision never waits,
 so ``decision_valid`` follows ``header_valid`` by exactly one cycle. A
 completion or truncation changes a slot only while the slot is in the writing
 state.
@@ -116,24 +118,30 @@ the implied tag, the resynchronization, the locked drop, kept words in flight
 from the demultiplexer to the ring, completion on the last word, truncation,
 the frontier and run, the pending queue, the transform taking the oldest
 window and releasing it after its last read, and the ring test (entry,
-``RING_IDLE``, test writes to any slot, exit). Each slot also carries the tag
-and number of words that the ring holds for it, which the checks compare with
-the implied tag. Test writes are checked against the windows but change no
+``RING_IDLE``, test writes to any slot, exit) and the header gap, which
+clears every slot and makes the next header resynchronize. Each slot also
+carries the tag and number of words that the ring holds for it, which the
+checks compare with the implied tag. Test writes are checked against the windows but change no
 slot data, because the exit clears every slot and no window is read during
 the test.
 
 Headers arrive at any time while the demultiplexer is idle, with a tag from
-R + 1 behind to R + 1 ahead, or with any tag after core reset and after the
-ring test. Headers more than R + 1 behind are dropped exactly like the one at
-R + 1. A header further ahead takes the same slot as the one at R + 1. The
-words of one echo may still be in flight across ``CROSSINGS`` later header
-decisions (1 in the committed model). No header is decided while a frontier
-jump is due. With more than one crossing the six slots can wrap. Two moves of
-the newest slot after a late echo can reach that echo's slot, while in the
-real ring the four decisions of an echo's tail move the newest slot at most 44
-slots past the echo's slot (8 for a late echo and 9 for each decision). A
-header that would take or clear the slot of a word in flight by wrapping round
-is therefore not offered.
+R + 1 behind to R + 2 ahead, or with any tag after core reset, the ring test
+and a header gap. Headers more than R + 1 behind are dropped exactly like the
+one at R + 1. A header further ahead takes the same slot as the one at
+R + 2. The words of one echo may still be in flight across ``CROSSINGS``
+later header decisions (1 in the committed model). No header is decided while
+a frontier jump is due. With more than one crossing the six slots can wrap.
+Two moves of the newest slot after a late echo can reach that echo's slot,
+while in the real ring the four decisions of an echo's tail move the newest
+slot at most 44 slots past the echo's slot (8 for a late echo and 9 for each
+decision). A header that would take or clear the slot of a word in flight by
+wrapping round is therefore not offered.
+
+The header gap expires long after the last header, so the model offers it
+only when no frontier jump is due and no word in flight has crossed a header.
+It is not offered during the ring test, because the exit clears the same
+slots and no window opens before it.
 
 The model checks that:
 
@@ -158,7 +166,7 @@ Pipeline model
 ``ring_pipeline.m`` advances one clock cycle per step. The inputs of a cycle
 are the echo beat (none, header, a beat with kept samples, tlast) and the
 registered pipeline enable from ``beam_out``. A header is offered at distance
-1, R, 0, -1 and -R from the newest, or R + 1 (a resynchronization). A cycle
+1, R + 1, 0, -1 and -R from the newest, or R + 2 (a resynchronization). A cycle
 runs in this order:
 
 #. the transform pops the oldest pending window if none is running and reads
@@ -187,8 +195,9 @@ Left out
 * The second read stream (two lanes, 32 cycles apart) and read port 1 are not
   modelled, because the built configuration has one lane and port 1 is used
   only after ``RING_IDLE``.
-* The pipeline model has no ring test, no late headers and no truncation
-  other than by tlast or by the next header. The message model covers them.
+* The pipeline model has no ring test, no header gap, no late headers and no
+  truncation other than by tlast or by the next header. The message model
+  covers them.
 * The alignment is one stage in the pipeline model, and the pipeline model
   decides a header in the cycle after the header beat. In the RTL the last
   word of an echo updates its slot about 9 cycles after the last data beat,
@@ -206,9 +215,12 @@ Left out
 Results
 -------
 
-Both models were run by ``make model`` with rumur v2025.02.02, two threads,
+Both models are run by ``make model`` with rumur v2025.02.02, two threads,
 ``--pack-state off`` and an initial state set of 384 MiB, compiled with
-``cc -O2 -mcx16``.
+``cc -O2 -mcx16``. With the header rules of DR-12 and DR-13 (a header R + 1
+ahead accepted, R + 2 the nearest far header, and the header gap) neither
+model ends within the five-minute limit of ``make model``, which stops both.
+The same generated models run to the end without the limit gave:
 
 .. list-table::
    :header-rows: 1
@@ -219,20 +231,36 @@ Both models were run by ``make model`` with rumur v2025.02.02, two threads,
      - time
      - result
    * - ring_messages
-     - 5,480,236
-     - 26,691,030
-     - 206 s
+     - 12,349,702
+     - 63,425,643
+     - 529 s
      - no error
    * - ring_pipeline
-     - 2,592,447
-     - 16,768,344
-     - 168 s
+     - 6,616,495
+     - 42,593,216
+     - 448 s
      - no error
+
+Before these rules the models took 206 s (5,480,236 states) and 168 s
+(2,592,447 states). An advance of R + 1 moves the newest slot by half of the
+six-slot ring in one step, and the larger advance accounts for most of the
+growth. A message model that offers the header gap only with no window open
+still has 12,205,422 states.
+
+The first message model run with the new rules stopped with "windows out of
+tag order". A window stayed pending while locked drops moved the newest tag
+on by three at a time, and the first tag of the last window, 14 behind the
+newest, read as 2 ahead in the 16-tag space. The model kept that tag until it
+was more than a ring behind, and one advance of R + 1 from there passes half
+the tag space. Both models now drop it at a whole ring behind. The RTL keeps
+only the first slot of each window and no window tag, so the fault was in
+the model alone.
 
 Far headers at every distance take the same slot and differ only in how their
 tag relates to the words in flight and the open windows. An earlier message
-model that offered every far distance (R + 1 to 7 ahead) took 344 s, so only
-R + 1 ahead is offered.
+model that offered every far distance (R + 1 to 7 ahead, when R + 1 was the
+first far distance) took 344 s, so only the nearest far distance, now R + 2,
+is offered.
 
 The following variants were run once to show that the models still catch the
 faults they are meant for. They are not kept in ``murphi/``. All but the last
@@ -361,7 +389,7 @@ Decision for 4 and 5: in every cycle in which ``F`` is 96 or more behind the
 newest tag, ``ring_ctrl`` moves ``F`` to ``newest - 95`` with a run of zero
 instead of examining a slot. In every other cycle it limits the run to
 ``95 - (newest - F)`` before using it. Every counted tag then still owns its
-slot, and ``F`` never lags by more than 95 plus one advance of 8.
+slot, and ``F`` never lags by more than 95 plus one advance of 9.
 
 **6. A completion in flight reaches a slot taken after a resynchronization.**
 An echo with tag ``t`` is accepted into slot ``s`` and received. Before its

@@ -34,8 +34,9 @@ Data flow
        to even, saturation to 16 bits, pairing of samples into ring words
    * - ring control
      - ``ring_ctrl``
-     - slot states, newest tag, header decision, window-open rule, lock span,
-       pending-window queue, ring test sequencing, event counts
+     - slot states, newest tag, header decision, header gap timer,
+       window-open rule, lock span, pending-window queue, ring test
+       sequencing, event counts
    * - corner-turn router
      - ``ring_router``
      - write FIFO, bank mapping, two read ports and one write port per cycle,
@@ -232,11 +233,12 @@ Header decision
 
    * - header tag
      - decision
-   * - first header after core reset or after the ring test
+   * - first header after core reset, after the ring test or after a
+       header gap (below)
      - resynchronization
    * - ``d = 0`` (the newest again)
      - dropped as a duplicate
-   * - ``d`` = 1 to 8 ahead
+   * - ``d`` = 1 to 9 ahead
      - accepted, becomes the newest
    * - ``d`` = 1 to 8 behind, slot empty
      - accepted
@@ -244,8 +246,13 @@ Header decision
      - dropped as a duplicate
    * - ``d`` = 9 to 512 behind
      - dropped as late
-   * - ``d`` = 9 to 511 ahead
+   * - ``d`` = 10 to 511 ahead
      - resynchronization
+
+Echoes arrive up to eight places out of order. An echo eight places early is
+nine ahead of the newest tag when every earlier echo has arrived, and it is
+accepted like any other advance. The eight pulses that it skips stay within 8
+of the newest, so the frontier waits for their echoes (window-open rule below).
 
 A resynchronization clears every slot, makes the header's tag the newest,
 places it nine slots after the newest slot (slot 0 after a core reset), sets
@@ -263,6 +270,24 @@ to the writing state, and ``echo_demux`` sends its kept samples.
 
 The decision is taken once, at the header. A window that opens in the same
 cycle as a header decision is already part of the lock span for that decision.
+
+Header gap
+~~~~~~~~~~
+
+Tags are 10 bits wide. After a gap of 512 pulses or more, the first new tag
+can read as 9 to 512 behind, and it would be dropped as late while the ring
+still holds complete echoes from before the gap. ``ring_ctrl`` therefore
+counts core_clk cycles from the decision cycle of each header. When 2,844,416
+cycles (256 pulse periods of 11,111 cycles) pass without a header, every slot
+is invalidated and the next header resynchronizes, whatever its tag. A header
+decided exactly that many cycles after the previous one resynchronizes, and
+one decided a cycle sooner follows the table above. The count is held at zero
+while a resynchronization is due anyway, after a core reset or the ring test.
+
+At 9 kHz a gap that folds the tag lasts close to 512 pulse periods, and
+headers in operation come a pulse period apart. The threshold lies well
+between the two. An echo still being received when the count expires is
+written to a slot that is now empty, and its completion is ignored.
 
 Completion
 ~~~~~~~~~~
@@ -437,8 +462,9 @@ Ring occupancy
 
 At 9 kHz a window is transformed in about 0.75 pulse periods. With reordering
 of up to 8 pulses, a late echo can complete up to nine windows at once, so the
-locked span reaches ``8 + 64 = 72`` slots while up to 9 more are being filled
-ahead of the newest complete echo, 81 of 96 slots.
+locked span reaches ``8 + 64 = 72`` slots. When that echo arrives the newest
+tag is at most 8 past it, and the next header can take a slot at most 9 past
+the newest, so at most 9 more slots are being filled, 81 of 96.
 
 Ring test
 ---------

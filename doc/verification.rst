@@ -106,14 +106,72 @@ window that no case expects. The first truncated echo is 32 tags after a late
 full echo and the others visit slots 7, 22, 24, 31, 39, 54, 55, 71, 86 and 91.
 The run later sends 44 stray beats after an echo cut by tlast at 40 samples.
 
+Directed cases
+--------------
+
+The cases of the second design review are directed tests of the whole block in
+``tests/directed/``, run by ``make directed`` outside CI. Each case builds its
+own stream, reads the counters through AXI4-Lite and passes when its last line
+is ``CASE NAME PASS``. The results below are from ``make directed`` on the RTL
+with the fixes of DR-12 and DR-13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - review
+     - sequence and check
+     - result
+   * - ``gap_600``
+     - DR-12
+     - 64 echoes (tags 200 to 263), then header-only echoes N + 600 to
+       N + 1024 and a full echo N + 1025. Expects one resynchronization in
+       all, 425 headers dropped and no window after the gap.
+     - fails
+   * - ``early_by_eight``
+     - DR-13
+     - 63 echoes in order up to n, then n + 9, n + 1 to n + 8 and n + 10.
+       Expects one resynchronization, no drop and ten windows.
+     - passes
+   * - ``core_reset_ring_read``
+     - DR-14
+     - a core reset alone with a ring read outstanding, swept over 8 cycles
+       and two phases of the cfg_clk edge. Expects SLVERR or a complete
+       answer, and the ring word intact after the reset.
+     - passes
+   * - ``test_open_windows``
+     - DR-15
+     - the ring test entered while nine windows are open. Expects only the
+       running window at ``RING_IDLE`` and no beat after the exit.
+     - passes
+   * - ``test_paused_echo``
+     - DR-15
+     - the ring test entered 20 beats into an echo that then pauses for
+       3,000 cycles. Expects ``RING_IDLE`` low during the pause and the test
+       patterns intact in the echo's slot.
+     - passes
+
+``gap_600`` sends its first header after the gap about 9,000 cycles after the
+last echo, and its watchdog ends the case at 2,000,000 cycles, before the
+header gap of :doc:`specification` could expire. The case does not model the
+time of the gap, so the RTL decides the headers by their tags, drops 425 of
+them and opens a window on N + 1025 as the tag rules require. A gap that long in real time would resynchronize at N + 600, so the
+case's expected resynchronization count and its 425 drops also follow the
+earlier rules. The model tests ``test_long_gap_resynchronizes``,
+``test_gap_after_tag_wrap_keeps_no_old_echo`` and ``test_gap_threshold_is_exact``
+and the header gap part of ``tests/unit/ring/tb_ring_ctrl.sv`` cover the rule
+with the gap timed.
+
 Mutant survivors
 ----------------
 
 The sign-off mutant draw of commit d5393b1 caught 29 of 30 mutants over all
 modules and 16 of 20 in control logic. The slot sweep of the ``registers``
 run then caught one more, so ``signoff run --only mutants`` with the bench as
-it is now catches 29 of 30 and 17 of 20. The five survivors of the first draw
-and what was found about each:
+it was then caught 29 of 30 and 17 of 20. The header gap counter of DR-12
+moved the draw in ``ring_ctrl``, and ``make function`` on that RTL catches 28
+of 30 and 17 of 20. Its survivors are four of the first draw and the last row
+below. The survivors and what was found about each:
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +220,12 @@ and what was found about each:
        (WINDOW_CYCLES 4,202,643) and passed without it, but the idle cycles
        alone took 44 s of its 48 s, against about 15 s for all twelve runs,
        so it is not one of the bench runs and the mutant still survives.
+   * - ``ring_ctrl`` condition ``!header_valid && !resync_pending`` of
+       ``gap_expired`` inverted
+     - a header decided one cycle short of the header gap raises the gap
+       flag, and the ring is invalidated just after that header
+     - only a header that far from the previous one shows it, and the bench
+       runs stay below 210,000 cycles. The ring_ctrl unit bench
+       (``tests/unit/ring/run.sh``) catches a copy with the fault planted,
+       because it requires the next header to be accepted, but it is not
+       one of the sign-off benches.
