@@ -1,6 +1,7 @@
 module csr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear_n,
   input  logic        scan_en,
 
   input  logic [11:0] s_axil_awaddr,
@@ -96,8 +97,10 @@ module csr (
   logic        rdata_clk;
 
   // core ready synchronizer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // cleared from clear_n as well, because issue and finish feed the request
+  // and must hold still when rst_n falls
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       ready_stage <= 2'b00;
     end else begin
       ready_stage <= {ready_stage[0], core_ready};
@@ -140,10 +143,10 @@ module csr (
   assign response_match = response_valid & (response_seq == request_seq);
   assign finish = (state == CORE_WAIT) & (response_match | ~core_ready_sync);
 
-  // cleared synchronously because csr_core samples them on core_clk, where an
-  // asynchronous clear could land between two of its edges
+  // csr_core reads the request on core_clk, so it clears from clear_n, which
+  // asserts on a cfg_clk edge, and never from rst_n
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       request_valid <= 1'b0;
       request_seq <= 1'b0;
       request_write <= 1'b0;
@@ -158,13 +161,21 @@ module csr (
     end
   end
 
+  // ring test flag, read by ring_ctrl on core_clk
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      ring_test <= 1'b0;
+    end else if ((state == WRITE_ACCEPT) & (write_word == CONTROL) & s_axil_wstrb[0]) begin
+      ring_test <= s_axil_wdata[0];
+    end
+  end
+
   // transaction state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       s_axil_bresp <= OKAY;
       s_axil_rresp <= OKAY;
-      ring_test <= 1'b0;
       access_write <= 1'b0;
       access_ring_read <= 1'b0;
     end else begin
@@ -180,9 +191,6 @@ module csr (
         WRITE_ACCEPT: begin
           access_write <= 1'b1;
           access_ring_read <= 1'b0;
-          if ((write_word == CONTROL) & s_axil_wstrb[0]) begin
-            ring_test <= s_axil_wdata[0];
-          end
           if (issue) begin
             state <= CORE_WAIT;
           end else begin
@@ -266,13 +274,14 @@ module csr (
 
   clock_gate u_address_gate (
     .clk        (clk),
-    .enable     ((state == WRITE_ACCEPT) & (write_word == RING_ADDR)),
+    .enable     (((state == WRITE_ACCEPT) & (write_word == RING_ADDR)) | ~clear_n),
     .test_enable(scan_en),
     .gated_clk  (address_clk)
   );
 
-  always_ff @(posedge address_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // the gate stays open while clear_n is low, so that the clear takes effect
+  always_ff @(posedge address_clk) begin
+    if (!clear_n) begin
       ring_address <= 13'd0;
     end else begin
       if (s_axil_wstrb[0]) begin
@@ -286,13 +295,13 @@ module csr (
 
   clock_gate u_wdata_lo_gate (
     .clk        (clk),
-    .enable     ((state == WRITE_ACCEPT) & (write_word == RING_WDATA_LO)),
+    .enable     (((state == WRITE_ACCEPT) & (write_word == RING_WDATA_LO)) | ~clear_n),
     .test_enable(scan_en),
     .gated_clk  (wdata_lo_clk)
   );
 
-  always_ff @(posedge wdata_lo_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge wdata_lo_clk) begin
+    if (!clear_n) begin
       ring_wdata_lo <= 32'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin
@@ -305,13 +314,13 @@ module csr (
 
   clock_gate u_wdata_hi_gate (
     .clk        (clk),
-    .enable     ((state == WRITE_ACCEPT) & (write_word == RING_WDATA_HI)),
+    .enable     (((state == WRITE_ACCEPT) & (write_word == RING_WDATA_HI)) | ~clear_n),
     .test_enable(scan_en),
     .gated_clk  (wdata_hi_clk)
   );
 
-  always_ff @(posedge wdata_hi_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge wdata_hi_clk) begin
+    if (!clear_n) begin
       ring_wdata_hi <= 32'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin

@@ -1,6 +1,7 @@
 module csr_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear_n,
   input  logic        scan_en,
 
   input  logic        request_valid,
@@ -60,6 +61,7 @@ module csr_core (
   logic        start_read;
   logic        ring_finished;
   logic        access_read;
+  logic        ring_idle_stage;
   logic        load_response;
   logic [63:0] response_next;
   logic        ring_clk;
@@ -81,6 +83,8 @@ module csr_core (
   logic        cycles_max_clk;
 
   // ready flag, synchronized in csr
+  // the one register csr reads that keeps the asynchronous clear, because its
+  // fall is the earliest sign of a core reset and csr samples it through two flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
@@ -90,7 +94,9 @@ module csr_core (
   end
 
   // request decode
-  assign accept = (state == IDLE) & request_valid;
+  // nothing is accepted once the core is in reset, since the response
+  // registers still run until clear_n arrives
+  assign accept = (state == IDLE) & request_valid & core_ready;
   assign ring_write = request_write & (request_index == RING_WRITE);
   assign ring_read = ~request_write & (request_index == RING_READ);
   assign counter_read = ~request_write & (request_index[5:4] == 2'b10) & (request_index[3:0] <= 4'd9);
@@ -99,20 +105,27 @@ module csr_core (
   assign start_read = accept & ring_read & ~ring_refused;
   assign ring_finished = (state == RING_WAIT) & (access_read ? read1_data_valid : test_write_done);
 
-  // cleared synchronously because csr samples them on cfg_clk, where an
-  // asynchronous clear could land between two of its edges
+  // csr reads the response and RING_IDLE on cfg_clk, so they clear from
+  // clear_n, which asserts on a core_clk edge, and never from rst_n. ring_idle
+  // clears asynchronously, so it passes two flops on its way to csr.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!clear_n) begin
       state <= IDLE;
       response_valid <= 1'b0;
       response_seq <= 1'b0;
       response_error <= 1'b0;
+      access_read <= 1'b0;
+      ring_idle_stage <= 1'b0;
       core_ring_idle <= 1'b0;
     end else begin
-      core_ring_idle <= ring_idle;
+      ring_idle_stage <= ring_idle;
+      core_ring_idle <= ring_idle_stage;
+      if (accept) begin
+        access_read <= ring_read;
+      end
       case (state)
         IDLE: begin
-          if (request_valid) begin
+          if (accept) begin
             response_seq <= request_seq;
             if (start_write | start_read) begin
               state <= RING_WAIT;
@@ -152,13 +165,9 @@ module csr_core (
     if (!rst_n) begin
       read1_valid <= 1'b0;
       test_write_valid <= 1'b0;
-      access_read <= 1'b0;
     end else begin
       read1_valid <= start_read;
       test_write_valid <= start_write;
-      if (accept) begin
-        access_read <= ring_read;
-      end
     end
   end
 

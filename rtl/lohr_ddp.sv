@@ -54,6 +54,8 @@ module lohr_ddp #(
 
   logic        core_rst_sync_n;
   logic        cfg_rst_sync_n;
+  logic        core_clear_n;
+  logic        cfg_clear_n;
 
   logic        header_valid;
   logic [9:0]  header_tag;
@@ -141,17 +143,19 @@ module lohr_ddp #(
 
   // resets
   reset_sync u_core_reset (
-    .clk      (core_clk),
-    .rst_n_in (core_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(core_rst_sync_n)
+    .clk        (core_clk),
+    .rst_n_in   (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_sync_n),
+    .clear_n_out(core_clear_n)
   );
 
   reset_sync u_cfg_reset (
-    .clk      (cfg_clk),
-    .rst_n_in (cfg_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(cfg_rst_sync_n)
+    .clk        (cfg_clk),
+    .rst_n_in   (cfg_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (cfg_rst_sync_n),
+    .clear_n_out(cfg_clear_n)
   );
 
   // echo input and alignment
@@ -334,6 +338,7 @@ module lohr_ddp #(
   csr u_csr (
     .clk            (cfg_clk),
     .rst_n          (cfg_rst_sync_n),
+    .clear_n        (cfg_clear_n),
     .scan_en        (scan_en),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
@@ -370,6 +375,7 @@ module lohr_ddp #(
   csr_core u_csr_core (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
+    .clear_n            (core_clear_n),
     .scan_en            (scan_en),
     .request_valid      (request_valid),
     .request_seq        (request_seq),

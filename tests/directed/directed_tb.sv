@@ -575,6 +575,124 @@ module directed_tb;
     reg_write(ADDR_CONTROL, 32'h0, resp);
   endtask
 
+  // registers read across the clock domains change only on an edge of their
+  // own clock, also when the other reset is asserted between edges
+  realtime core_edge_time = -1.0;
+  realtime cfg_edge_time = -1.0;
+  bit watch_edges = 1'b0;
+  int core_side_changes = 0;
+  int cfg_side_changes = 0;
+
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  always @(posedge cfg_clk)
+    cfg_edge_time = $realtime;
+
+  always @(dut.u_csr_core.response_valid or dut.u_csr_core.response_seq or dut.u_csr_core.response_error
+           or dut.u_csr_core.core_ring_idle)
+    if (watch_edges) begin
+      core_side_changes++;
+      if ($realtime != core_edge_time)
+        fail($sformatf("csr_core register read on cfg_clk changed %0.2f ns after a core_clk edge",
+                       $realtime - core_edge_time));
+    end
+
+  always @(dut.u_csr.ring_test or dut.u_csr.request_valid or dut.u_csr.request_seq or dut.u_csr.request_write
+           or dut.u_csr.request_index or dut.u_csr.ring_address or dut.u_csr.ring_write_data)
+    if (watch_edges) begin
+      cfg_side_changes++;
+      if ($realtime != cfg_edge_time)
+        fail($sformatf("csr register read on core_clk changed %0.2f ns after a cfg_clk edge",
+                       $realtime - cfg_edge_time));
+    end
+
+  task automatic case_clears_on_own_edge();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [63:0] expected;
+    longint cycles;
+    int start_count;
+    realtime offsets [3] = '{0.1, 3.7, 8.9};
+    realtime reset_time;
+
+    reg_write(ADDR_CONTROL, 32'h1, resp);
+    wait_ring_idle(2000, cycles);
+    expected = pattern(2, 77);
+    ring_write(2, 77, expected, resp);
+    if (resp !== OKAY)
+      fail($sformatf("ring write in the ring test gave response %0d", resp));
+    watch_edges = 1'b1;
+
+    // core reset between core_clk edges with a ring read outstanding
+    foreach (offsets[i]) begin
+      start_count = axil.ar_count;
+      fork
+        reg_read(ADDR_RING_READ, data, resp);
+        begin
+          wait (axil.ar_count != start_count);
+          repeat (2)
+            @(posedge core_clk);
+          #(offsets[i]);
+          core_rst_n = 1'b0;
+        end
+      join
+      $display("  core reset %0.1f ns after a core_clk edge: response %0d, data 0x%08h", offsets[i], resp, data);
+      if (!(resp === SLVERR || (resp === OKAY && data === expected[31:0])))
+        fail($sformatf("ring read at core reset gave response %0d data 0x%08h", resp, data));
+      core_wait(6);
+      if (dut.u_csr_core.response_valid !== 1'b0 || dut.u_csr_core.core_ring_idle !== 1'b0)
+        fail("csr_core response or RING_IDLE not cleared in core reset");
+      reg_read(ADDR_STATUS, data, resp);
+      if (resp !== OKAY || data[1:0] !== 2'b00)
+        fail($sformatf("STATUS in core reset is 0x%08h with response %0d", data, resp));
+      #2.2;
+      core_rst_n = 1'b1;
+      core_wait(4);
+      wait_core_ready();
+      wait_ring_idle(2000, cycles);
+    end
+
+    // cfg reset between edges of both clocks with a ring read outstanding
+    reg_write(ADDR_RING_ADDR, 32'(2 << 10 | 77), resp);
+    start_count = axil.ar_count;
+    fork
+      reg_read(ADDR_RING_READ, data, resp);
+      begin
+        wait (axil.ar_count != start_count);
+        @(posedge core_clk);
+        #6.1;
+        cfg_rst_n = 1'b0;
+        reset_time = $realtime;
+      end
+    join
+    wait (dut.u_csr.ring_test === 1'b0);
+    $display("  cfg reset 6.1 ns after a core_clk edge: RING_TEST cleared %0.1f ns later", $realtime - reset_time);
+    repeat (4)
+      @(posedge cfg_clk);
+    if (dut.u_csr.request_valid !== 1'b0 || dut.u_csr.ring_address !== 13'd0 || dut.u_csr.ring_write_data !== 64'd0)
+      fail("request, RING_ADDR or RING_WDATA not cleared in cfg reset");
+    #7.3;
+    cfg_rst_n = 1'b1;
+    repeat (4)
+      @(posedge cfg_clk);
+    reg_read(ADDR_CONTROL, data, resp);
+    if (resp !== OKAY || data !== 32'h0)
+      fail($sformatf("CONTROL after cfg reset is 0x%08h with response %0d", data, resp));
+    reg_read(ADDR_RING_ADDR, data, resp);
+    if (resp !== OKAY || data !== 32'h0)
+      fail($sformatf("RING_ADDR after cfg reset is 0x%08h with response %0d", data, resp));
+    core_wait(20);
+    reg_read(ADDR_STATUS, data, resp);
+    if (resp !== OKAY || data[1:0] !== 2'b10)
+      fail($sformatf("STATUS after the ring test ended is 0x%08h with response %0d", data, resp));
+    watch_edges = 1'b0;
+
+    $display("  changes seen: %0d on the core side, %0d on the cfg side", core_side_changes, cfg_side_changes);
+    if (core_side_changes == 0 || cfg_side_changes == 0)
+      fail("no change seen on one side");
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name))
       case_name = "none";
@@ -586,6 +704,7 @@ module directed_tb;
       "core_reset_ring_read": case_core_reset_ring_read();
       "test_open_windows": case_test_open_windows();
       "test_paused_echo": case_test_paused_echo();
+      "clears_on_own_edge": case_clears_on_own_edge();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     finish_case();

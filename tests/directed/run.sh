@@ -6,11 +6,11 @@ cd "$(dirname "$0")/../.."
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 OBJ=build/directed/obj
 LOGS=build/directed/logs
-CASES=${*:-gap_600 early_by_eight core_reset_ring_read test_open_windows test_paused_echo}
+CASES=${*:-gap_600 early_by_eight core_reset_ring_read test_open_windows test_paused_echo clears_on_own_edge}
 mkdir -p $LOGS
 
 RTL=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-verilator --binary --timing -j 3 --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 2 --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-UNOPTFLAT -Wno-MODDUP -DFUNCTIONAL \
   --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top-module directed_tb --Mdir $OBJ -o directed \
