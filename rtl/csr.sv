@@ -161,6 +161,9 @@ module csr (
     end
   end
 
+  // a new request while one is outstanding would move the sequence bit under csr_core
+  single_request: assert property (@(posedge clk) disable iff (!clear_n) !(issue && request_valid));
+
   // ring test flag, read by ring_ctrl on core_clk
   always_ff @(posedge clk) begin
     if (!clear_n) begin
