@@ -111,8 +111,8 @@ Second review
 
 A second reading of the plan gave four more cases. Each has a directed test
 in ``tests/directed/`` (``make directed``), run on the frozen RTL. Three
-held, and their fixes are open, because each changes the header rules or the
-reset scheme of the frozen RTL.
+held. The fix of DR-14 changes the reset scheme and is in the RTL. DR-12 and
+DR-13 change the header rules, and their fixes are open.
 
 .. list-table::
    :header-rows: 1
@@ -146,14 +146,23 @@ reset scheme of the frozen RTL.
      - One reset asserted alone changes registers that the other, running
        domain samples without a synchronizer (``csr_core`` response flags
        and ``core_ring_idle``, and ``csr.ring_test`` into
-       ``ring_ctrl``), so they can go metastable there.
+       ``ring_ctrl``), so they can go metastable there. RING_ADDR,
+       RING_WDATA and the request in ``csr`` had the same hazard.
      - serious
-     - open. Each register that feeds the other domain must clear from a
-       reset released in its own domain only, or be sampled through a
-       synchronizer.
-     - ``core_reset_ring_read`` passes in simulation (SLVERR or a complete
-       answer in 16 runs, no hang), which cannot show metastability; the
-       paths were found by reading the RTL
+     - fixed. These registers clear on their own clock from a copy of their
+       reset whose assertion also passes two plain flops, so the clear
+       reaches the other domain as a timed launch. The RING_IDLE copy passes
+       two flops after ``ring_idle``. The core ready flag keeps its
+       asynchronous clear into the synchronizer in ``csr``, and ``csr_core``
+       accepts no request while it is low, so an access outstanding at a
+       core reset still ends with SLVERR.
+     - ``clears_on_own_edge`` passes. With each reset asserted between
+       clock edges, every change of those registers falls on an edge of
+       their own clock. On the frozen RTL the same case fails because
+       RING_TEST changed 15.8 ns after a cfg_clk edge.
+       ``core_reset_ring_read`` and the bench run ``resets`` pass.
+       Simulation cannot show metastability itself, and the crossings check
+       needs a routed netlist and has not been run on this RTL.
    * - DR-15
      - Ring idle could rise with windows still pending or an echo half
        written, so test patterns would go out as beams or be overwritten.

@@ -63,7 +63,8 @@ Data flow
        crossing (counters, ring access, ring test status)
 
 Shared wrappers are ``clock_gate`` (sg13g2_slgcp_1), ``reset_sync`` (two-stage
-reset synchronizer with test bypass) and ``bank_slice`` (the SRAM).
+reset synchronizer with a synchronous copy and test bypass) and ``bank_slice``
+(the SRAM).
 
 The top parameter ``LANES`` selects the number of transform lanes. The first
 synthesis of one lane gave 60,454 logic cells, counted as the sign-off size
@@ -471,6 +472,56 @@ with SLVERR. A ``cfg_rst_n`` alone clears the cfg_clk registers and the cfg
 side of the crossing, and a response that arrives afterwards carries a stale
 sequence bit and is discarded. ``csr`` learns that the core domain is in reset
 through a two-stage synchronizer on the core domain's ready flag.
+
+A register that the other clock domain reads is not cleared by the
+asynchronous reset, because that clear could change it between two edges of
+the reading clock, where no timing check covers it. It is cleared on its own
+clock by the synchronous copy from ``reset_sync``, whose assertion as well as
+its release passes through two plain flops of that clock. The clear therefore
+reaches the other domain as an ordinary timed launch. The registers that feed
+these ones inside their module (the ready synchronizer in ``csr``, the state
+and the ring access flag in ``csr_core``) are cleared the same way. The ready
+flag keeps its asynchronous clear, because ``csr`` reads it only through its
+synchronizer and its fall is the earliest sign of a core reset. ``csr_core``
+accepts no request while the ready flag is low.
+
+.. list-table:: Registers read by the other clock domain
+   :header-rows: 1
+
+   * - register
+     - clock
+     - read by
+     - clear
+   * - ``ring_test`` (CONTROL.RING_TEST)
+     - cfg_clk
+     - ``ring_ctrl``
+     - synchronous copy
+   * - ``ring_address``, ``ring_wdata_lo``, ``ring_wdata_hi``
+     - cfg_clk
+     - ``csr_core``
+     - synchronous copy
+   * - ``request_valid``, ``request_seq``, ``request_write``, ``request_index``
+     - cfg_clk
+     - ``csr_core``
+     - synchronous copy
+   * - ``response_valid``, ``response_seq``, ``response_error``
+     - core_clk
+     - ``csr``
+     - synchronous copy
+   * - ``core_ring_idle`` (STATUS.RING_IDLE), after two flops on ``ring_idle``
+     - core_clk
+     - ``csr``
+     - synchronous copy
+   * - ``core_ready`` (STATUS.CORE_READY)
+     - core_clk
+     - ``csr``, through two flops
+     - asynchronous
+
+The copy clears these registers on the third edge of their clock after the
+port falls, or on the fourth when the fall meets the first edge's setup
+window. A reset must therefore be held low for at least two cycles of its own
+clock while that clock runs. With ``test_mode`` high the port drives the copy
+directly, like the reset.
 
 Clock gating
 ------------

@@ -37,13 +37,13 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own reset_sync"
+reason = "each reset is asserted asynchronously and released through its own reset_sync, whose second chain of two plain flops samples the port for the synchronous clear of the registers that the other clock domain reads"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
-reason = "test_mode makes each port drive its reset directly, so that the tester controls it during scan"
+reason = "test_mode makes each port drive its reset and its synchronous clear directly, so that the tester controls them during scan"
 
 [[inserted]]
 hold = { scan_en = 0 }
