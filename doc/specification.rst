@@ -479,8 +479,8 @@ the reading clock, where no timing check covers it. It is cleared on its own
 clock by the synchronous copy from ``reset_sync``, whose assertion as well as
 its release passes through two plain flops of that clock. The clear therefore
 reaches the other domain as an ordinary timed launch. The registers that feed
-these ones inside their module (the ready synchronizer in ``csr``, the state
-and the ring access flag in ``csr_core``) are cleared the same way. The ready
+them inside their module (the ready synchronizer in ``csr``, the state and
+the ring access flag in ``csr_core``) are cleared the same way. The ready
 flag keeps its asynchronous clear, because ``csr`` reads it only through its
 synchronizer and its fall is the earliest sign of a core reset. ``csr_core``
 accepts no request while the ready flag is low.
@@ -508,7 +508,8 @@ accepts no request while the ready flag is low.
      - core_clk
      - ``csr``
      - synchronous copy
-   * - ``core_ring_idle`` (STATUS.RING_IDLE), after two flops on ``ring_idle``
+   * - ``core_ring_idle`` (STATUS.RING_IDLE), the second of two flops on
+       ``ring_idle``
      - core_clk
      - ``csr``
      - synchronous copy

@@ -17,8 +17,8 @@ module reset_sync (
     end
   end
 
-  // synchronous copy for the registers that the other domain reads. Plain
-  // flops, so that its assertion also lands on an edge of clk.
+  // synchronous copy for the registers that the other domain reads, in plain
+  // flops so that its assertion also lands on an edge of clk
   always_ff @(posedge clk) begin
     clear_stage <= {clear_stage[0], rst_n_in};
   end
