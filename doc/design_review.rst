@@ -159,7 +159,8 @@ DR-13 change the header rules, and their fixes are open.
      - ``clears_on_own_edge`` passes. With each reset asserted between
        clock edges, every change of those registers falls on an edge of
        their own clock. On the frozen RTL the same case fails because
-       RING_TEST changed 15.8 ns after a cfg_clk edge.
+       RING_TEST, RING_ADDR and RING_WDATA changed 15.8 ns after a cfg_clk
+       edge.
        ``core_reset_ring_read`` and the bench run ``resets`` pass.
        Simulation cannot show metastability itself, and the crossings check
        needs a routed netlist and has not been run on this RTL.
