@@ -16,13 +16,18 @@ module directed_tb;
   localparam logic [11:0] ADDR_RESYNCS = 12'h08C;
   localparam logic [11:0] ADDR_WINDOWS_OPENED = 12'h090;
   localparam logic [11:0] ADDR_WINDOWS_DONE = 12'h094;
+  localparam logic [11:0] ADDR_ECHOES_TRUNCATED = 12'h098;
   localparam logic [11:0] ADDR_ECHOES_DISCARDED = 12'h09C;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
+  localparam longint GAP_CYCLES = 2_844_416;
+  localparam longint PULSE_CYCLES = 11_111;
+
   string case_name;
   int errors = 0;
+  longint cycle_limit = 2_000_000;
 
   // ports
   logic core_clk = 1'b0;
@@ -148,6 +153,48 @@ module directed_tb;
     if (dut.u_ring_ctrl.event_window_opened)
       opens_seen++;
 
+  // slot owners, for the check that no window spans a header gap
+  int slot_tag [96];
+  bit slot_after_gap [96];
+  bit gap_passed = 1'b0;
+  int windows_after_gap = 0;
+  int mixed_windows = 0;
+
+  always @(negedge core_clk) begin
+    if (dut.u_ring_ctrl.decision_valid && dut.u_ring_ctrl.decision_keep) begin
+      slot_tag[dut.u_ring_ctrl.decision_slot] = int'(dut.u_echo_demux.header_tag);
+      slot_after_gap[dut.u_ring_ctrl.decision_slot] = gap_passed;
+    end
+    if (gap_passed && dut.u_ring_ctrl.open_window)
+      check_gap_window(int'(dut.u_ring_ctrl.open_first));
+  end
+
+  function automatic void check_gap_window(input int first);
+    int older = 0;
+    int slot;
+    for (int k = 0; k < 64; k++) begin
+      slot = (first + k) % 96;
+      if (!slot_after_gap[slot])
+        older++;
+    end
+    windows_after_gap++;
+    $display("  window on tags %0d..%0d opened at core cycle %0d, %0d of its echoes from before the gap",
+             slot_tag[first], slot_tag[(first + 63) % 96], core_cycle, older);
+    if (older != 0) begin
+      mixed_windows++;
+      fail($sformatf("window on tags %0d..%0d holds %0d echoes from before the gap",
+                     slot_tag[first], slot_tag[(first + 63) % 96], older));
+    end
+  endfunction
+
+  function automatic int slots_holding(input logic [1:0] state);
+    int count = 0;
+    for (int i = 0; i < 96; i++)
+      if (dut.u_ring_ctrl.slot_state[i] == state)
+        count++;
+    return count;
+  endfunction
+
   function automatic void fail(input string text);
     errors++;
     $display("ERROR %0.1f ns: %s", $realtime, text);
@@ -160,6 +207,8 @@ module directed_tb;
   endtask
 
   // echo source
+  longint header_cycle = 0;
+
   task automatic send_beat(input logic [63:0] data, input logic user, input logic last);
     bit taken;
     s_axis_echo_tdata = data;
@@ -174,6 +223,8 @@ module directed_tb;
       if (taken)
         break;
     end
+    if (user)
+      header_cycle = core_cycle;
     s_axis_echo_tvalid = 1'b0;
     s_axis_echo_tuser = 1'b0;
     s_axis_echo_tlast = 1'b0;
@@ -203,6 +254,18 @@ module directed_tb;
 
   task automatic send_echo(input int tag);
     send_header(tag, 1'b0);
+    send_data(tag, 0, 63);
+  endtask
+
+  // the header beat is taken on core edge target, so the headers' decisions lie exactly that far apart
+  task automatic send_echo_at(input int tag, input longint target);
+    if (core_cycle >= target)
+      fail($sformatf("header %0d is due at core cycle %0d, already passed", tag, target));
+    else
+      core_wait(int'(target - 1 - core_cycle));
+    send_header(tag, 1'b0);
+    if (header_cycle != target)
+      fail($sformatf("header %0d taken at core cycle %0d, due at %0d", tag, header_cycle, target));
     send_data(tag, 0, 63);
   endtask
 
@@ -314,44 +377,109 @@ module directed_tb;
     wait_core_ready();
   endtask
 
-  // gap of 600 pulses: the ring holds tags 200 to 263 (N = 263) and one
-  // window, then headers N+600 .. N+1024 arrive as header-only echoes and
-  // N+1025 (tag 264 modulo 1,024) as a full echo
+  // The ring holds tags 200 to 263 (N = 263) and one window. Echoes resume
+  // 600 pulse periods after header N with N+600 to N+663, then header-only
+  // echoes up to N+1024 and a full echo N+1025 (tag 264).
   task automatic case_gap_600();
     int base = 200;
     int newest = base + 63;
-    int opened_before;
-    int dropped_before;
-    int accepted_before;
-    int value;
+    longint last_header;
 
+    cycle_limit = 7_200_000;
     for (int tag = base; tag <= newest; tag++)
       send_echo(tag);
+    last_header = header_cycle;
     core_wait(9000);
     $display("ring filled with tags %0d..%0d, windows out %0d", base, newest, windows_out);
     expect_counter(ADDR_WINDOWS_OPENED, "WINDOWS_OPENED", 1);
-    read_counter(ADDR_ECHOES_DROPPED, dropped_before);
-    read_counter(ADDR_ECHOES_ACCEPTED, accepted_before);
-    opened_before = opens_seen;
-
-    for (int step = 600; step <= 1024; step++)
-      send_header((newest + step) % 1024, 1'b1);
-    core_wait(20);
-    $display("after headers N+600..N+1024 (tags %0d..%0d):", (newest + 600) % 1024, (newest + 1024) % 1024);
     expect_counter(ADDR_RESYNCS, "RESYNCS", 1);
-    read_counter(ADDR_ECHOES_DROPPED, value);
-    $display("  dropped in the gap %0d (header table gives 425: 416 late, 9 duplicate)", value - dropped_before);
-    if (value - dropped_before != 425)
-      fail("gap drops differ from the header table");
 
+    // silence of 600 pulse periods
+    core_wait(int'(last_header + 600 * PULSE_CYCLES - 10 - core_cycle));
+    $display("after 600 pulse periods without a header: %0d slots complete, %0d not empty",
+             slots_holding(2'd2), 96 - slots_holding(2'd0));
+    if (slots_holding(2'd0) != 96)
+      fail("the ring still holds echoes from before the gap");
+    gap_passed = 1'b1;
+    send_echo_at((newest + 600) % 1024, last_header + 600 * PULSE_CYCLES);
+    for (int step = 601; step <= 662; step++)
+      send_echo((newest + step) % 1024);
+    core_wait(400);
+    $display("after full echoes N+600..N+662 (tags %0d..%0d):", (newest + 600) % 1024, (newest + 662) % 1024);
+    expect_counter(ADDR_RESYNCS, "RESYNCS", 2);
+    expect_counter(ADDR_ECHOES_DROPPED, "ECHOES_DROPPED", 0);
+    expect_counter(ADDR_ECHOES_ACCEPTED, "ECHOES_ACCEPTED", 127);
+    expect_counter(ADDR_WINDOWS_OPENED, "WINDOWS_OPENED", 1);
+
+    send_echo((newest + 663) % 1024);
+    core_wait(400);
+    $display("after N+663, the 64th echo after the gap:");
+    expect_counter(ADDR_WINDOWS_OPENED, "WINDOWS_OPENED", 2);
+    for (int i = 0; i < 20 && windows_out < 2; i++)
+      core_wait(1000);
+    if (windows_out < 2)
+      fail($sformatf("%0d windows out, the window on N+600..N+663 did not finish", windows_out));
+
+    for (int step = 664; step <= 1024; step++)
+      send_header((newest + step) % 1024, 1'b1);
     send_echo((newest + 1025) % 1024);
     core_wait(400);
-    read_counter(ADDR_ECHOES_ACCEPTED, value);
-    $display("  N+1025 accepted: %0d", value - accepted_before);
-    $display("  windows opened after the gap %0d, with only one echo received after it", opens_seen - opened_before);
-    if (opens_seen != opened_before)
-      fail($sformatf("%0d window(s) opened on 63 echoes from before the gap and 1 after it",
-                     opens_seen - opened_before));
+    $display("after header-only echoes N+664..N+1024 and the full echo N+1025 (tag %0d):", (newest + 1025) % 1024);
+    expect_counter(ADDR_ECHOES_ACCEPTED, "ECHOES_ACCEPTED", 490);
+    expect_counter(ADDR_ECHOES_DROPPED, "ECHOES_DROPPED", 0);
+    expect_counter(ADDR_DROPPED_LOCKED, "DROPPED_LOCKED", 0);
+    expect_counter(ADDR_RESYNCS, "RESYNCS", 2);
+    expect_counter(ADDR_WINDOWS_OPENED, "WINDOWS_OPENED", 2);
+    expect_counter(ADDR_ECHOES_TRUNCATED, "ECHOES_TRUNCATED", 361);
+    $display("  windows opened after the gap %0d, %0d of them with echoes from before it", windows_after_gap,
+             mixed_windows);
+    if (windows_after_gap != 1)
+      fail($sformatf("%0d windows opened after the gap, expected the one on N+600..N+663", windows_after_gap));
+    show_counters();
+  endtask
+
+  // A header 255 pulse periods after the last follows the tag table, and one
+  // 257 pulse periods after the next resynchronizes.
+  task automatic case_gap_threshold();
+    int base = 40;
+    int newest = base + 63;
+    longint last_header;
+
+    cycle_limit = 6_000_000;
+    for (int tag = base; tag <= newest; tag++)
+      send_echo(tag);
+    last_header = header_cycle;
+    core_wait(9000);
+    expect_counter(ADDR_WINDOWS_OPENED, "WINDOWS_OPENED", 1);
+
+    // one pulse period short
+    core_wait(int'(last_header + GAP_CYCLES - PULSE_CYCLES - 10 - core_cycle));
+    $display("%0d cycles after header %0d: %0d slots complete", core_cycle - last_header, newest,
+             slots_holding(2'd2));
+    if (slots_holding(2'd2) != 64)
+      fail("the ring lost its echoes short of the header gap");
+    send_echo_at(newest + 1, last_header + GAP_CYCLES - PULSE_CYCLES);
+    last_header = header_cycle;
+    core_wait(400);
+    $display("after echo %0d, 255 pulse periods on:", newest + 1);
+    expect_counter(ADDR_RESYNCS, "RESYNCS", 1);
+    expect_counter(ADDR_ECHOES_ACCEPTED, "ECHOES_ACCEPTED", 65);
+    expect_counter(ADDR_WINDOWS_OPENED, "WINDOWS_OPENED", 2);
+
+    // one pulse period past
+    core_wait(int'(last_header + GAP_CYCLES + PULSE_CYCLES - 10 - core_cycle));
+    $display("%0d cycles after header %0d: %0d slots not empty", core_cycle - last_header, newest + 1,
+             96 - slots_holding(2'd0));
+    if (slots_holding(2'd0) != 96)
+      fail("the ring still holds echoes after the header gap");
+    gap_passed = 1'b1;
+    send_echo_at(newest + 2, last_header + GAP_CYCLES + PULSE_CYCLES);
+    core_wait(400);
+    $display("after echo %0d, 257 pulse periods on:", newest + 2);
+    expect_counter(ADDR_RESYNCS, "RESYNCS", 2);
+    expect_counter(ADDR_ECHOES_ACCEPTED, "ECHOES_ACCEPTED", 66);
+    expect_counter(ADDR_ECHOES_DROPPED, "ECHOES_DROPPED", 0);
+    expect_counter(ADDR_WINDOWS_OPENED, "WINDOWS_OPENED", 2);
     show_counters();
   endtask
 
@@ -700,6 +828,7 @@ module directed_tb;
     start_up();
     case (case_name)
       "gap_600": case_gap_600();
+      "gap_threshold": case_gap_threshold();
       "early_by_eight": case_early_by_eight();
       "core_reset_ring_read": case_core_reset_ring_read();
       "test_open_windows": case_test_open_windows();
@@ -711,8 +840,10 @@ module directed_tb;
   end
 
   initial begin
-    core_wait(2_000_000);
-    fail("case did not finish in 2,000,000 cycles");
+    do
+      core_wait(10_000);
+    while (core_cycle < cycle_limit);
+    fail($sformatf("case did not finish in %0d cycles", cycle_limit));
     finish_case();
   end
 

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 OBJ=build/directed/obj
 LOGS=build/directed/logs
-CASES=${*:-gap_600 early_by_eight core_reset_ring_read test_open_windows test_paused_echo clears_on_own_edge}
+CASES=${*:-gap_600 gap_threshold early_by_eight core_reset_ring_read test_open_windows test_paused_echo clears_on_own_edge}
 mkdir -p $LOGS
 
 RTL=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
