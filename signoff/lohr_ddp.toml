@@ -69,6 +69,13 @@ extra_rules = false
 [power]
 workload = "test=workload"
 
+# each run idles through one header gap of 2,844,416 cycles, about 18 s, which
+# the main bench's time budget cannot hold
+[[extra_bench]]
+top = "gap_tb"
+files = ["tb/axil_master.sv", "tests/extra/gap_tb.sv"]
+plusargs = ["+test=short_gap", "+test=long_gap"]
+
 # frozen outline, from the synthesis of the frozen RTL at 46% utilization
 [[goal]]
 figure = "core_width_um"
