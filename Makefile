@@ -43,7 +43,7 @@ scan-shift: place
 xcheck:
 	scripts/xcheck/run.sh
 
-# directed cases of the second review, outside CI while two of them fail
+# directed cases of the second review, outside CI
 .PHONY: directed
 directed:
 	tests/directed/run.sh
