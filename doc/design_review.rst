@@ -136,11 +136,10 @@ Three held there. DR-12 and DR-13 are fixed in ``ring_ctrl`` and DR-14 in
        ``test_gap_after_tag_wrap_keeps_no_old_echo`` and
        ``test_gap_threshold_is_exact`` and the header gap part of the
        ring_ctrl unit bench pass, and the Murphi message model's
-       ``header gap`` rule finds no error. ``gap_600`` still fails. It sends
-       the 425 headers about 9,000 cycles after the last echo, far short of
-       the header gap, so the RTL decides them by tag as specified and opens
-       the window on N + 1025. Its expected counts also follow the earlier
-       rules (see :doc:`verification`)
+       ``header gap`` rule finds no error. The directed cases ``gap_600``
+       (600 pulse periods of silence) and ``gap_threshold`` pass, and both
+       fail on the frozen RTL. The sign-off bench ``gap_tb`` checks the gap
+       to the cycle (see :doc:`verification`)
    * - DR-13
      - An echo eight places early (d = 9) resynchronizes the table, so the
        63 echoes already held are lost and ten windows do not open, although

@@ -113,7 +113,7 @@ The cases of the second design review are directed tests of the whole block in
 ``tests/directed/``, run by ``make directed`` outside CI. Each case builds its
 own stream, reads the counters through AXI4-Lite and passes when its last line
 is ``CASE NAME PASS``. The results below are from ``make directed`` on the RTL
-with the fixes of DR-12 and DR-13.
+with the fixes of DR-12, DR-13 and DR-14.
 
 .. list-table::
    :header-rows: 1
@@ -124,10 +124,21 @@ with the fixes of DR-12 and DR-13.
      - result
    * - ``gap_600``
      - DR-12
-     - 64 echoes (tags 200 to 263), then header-only echoes N + 600 to
-       N + 1024 and a full echo N + 1025. Expects one resynchronization in
-       all, 425 headers dropped and no window after the gap.
-     - fails
+     - 64 echoes (tags 200 to 263, N = 263) open one window, and no header
+       follows for 600 pulse periods (6,666,600 cycles). Then come full
+       echoes N + 600 to N + 663, header-only echoes N + 664 to N + 1024 and
+       a full echo N + 1025. Expects every slot empty before N + 600, a second
+       resynchronization at N + 600, no drop, no window before N + 663, one
+       window on N + 600 to N + 663 and 361 truncated echoes.
+     - passes
+   * - ``gap_threshold``
+     - DR-12
+     - 64 echoes (tags 40 to 103) open one window. Echo 104 comes 255 pulse
+       periods after header 103, and echo 105 comes 257 pulse periods after
+       header 104. Expects 104 accepted by the tag table on a full ring, so
+       that it opens a window, and 105 resynchronizing on an empty ring
+       without a window.
+     - passes
    * - ``early_by_eight``
      - DR-13
      - 63 echoes in order up to n, then n + 9, n + 1 to n + 8 and n + 10.
@@ -150,17 +161,99 @@ with the fixes of DR-12 and DR-13.
        3,000 cycles. Expects ``RING_IDLE`` low during the pause and the test
        patterns intact in the echo's slot.
      - passes
+   * - ``clears_on_own_edge``
+     - DR-14
+     - each reset asserted between clock edges, with a ring read
+       outstanding. Expects every change of the registers read across the
+       clock domains on an edge of their own clock.
+     - passes
 
-``gap_600`` sends its first header after the gap about 9,000 cycles after the
-last echo, and its watchdog ends the case at 2,000,000 cycles, before the
-header gap of :doc:`specification` could expire. The case does not model the
-time of the gap, so the RTL decides the headers by their tags, drops 425 of
-them and opens a window on N + 1025 as the tag rules require. A gap that long in real time would resynchronize at N + 600, so the
-case's expected resynchronization count and its 425 drops also follow the
-earlier rules. The model tests ``test_long_gap_resynchronizes``,
-``test_gap_after_tag_wrap_keeps_no_old_echo`` and ``test_gap_threshold_is_exact``
-and the header gap part of ``tests/unit/ring/tb_ring_ctrl.sv`` cover the rule
-with the gap timed.
+The two gap cases take the header after the gap on an exact core cycle,
+counted from the handshake of the header before it, because the header gap
+is counted from the decision and the decision follows the header beat by a
+fixed latency. They note the slot of every kept header, and a window that
+opens after the gap on a slot written before it fails the case. Just before
+the header after the gap they also count the slot states in ``ring_ctrl``.
+In ``make directed``, ``gap_600`` simulated 6.7 million core cycles in 47 s
+and ``gap_threshold`` 5.7 million in 37 s, so their watchdogs are raised to
+7,200,000 and 6,000,000 cycles, against 2,000,000 for the other cases.
+
+``RTL_COMMIT=b7e974e tests/directed/run.sh gap_600 gap_threshold`` builds the
+same testbench on the RTL of the frozen commit, before the header gap was
+added. Both cases fail there, as DR-12 found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result on b7e974e
+     - what fails
+   * - ``gap_600``
+     - fails, 11 errors
+     - 64 slots are still complete after the gap. N + 600 to N + 662 are
+       dropped as late (RESYNCS 1, 63 drops), no window opens on
+       N + 600 to N + 663, and N + 1025 opens a window on tags 201 to 264
+       with 63 echoes from before the gap.
+   * - ``gap_threshold``
+     - fails, 4 errors
+     - 65 slots are still held 257 pulse periods after header 104. Echo 105
+       is accepted without a resynchronization and opens a window on tags
+       42 to 105, with 63 echoes from before the gap.
+
+Header gap bench
+----------------
+
+The runs of the main testbench stay below 210,000 cycles, and the header gap
+is 2,844,416 cycles. It is checked by a second testbench of the same top,
+``gap_tb`` in ``tests/extra/gap_tb.sv``, which ``signoff/lohr_ddp.toml``
+lists as ``[[extra_bench]]``. Such a bench counts for coverage and mutants,
+but not at a release. It drives only the ports of the block and reads the
+counters with ``tb/axil_master.sv``. Each run resets the block and sends
+echoes 100 to 163, which open one window, and then waits for the header gap.
+Echo 164 is taken on an exact core cycle after header 163, and its tag is
+one ahead, so the tag table alone would accept it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - header 164 after header 163
+     - check
+   * - ``+test=short_gap``
+     - 2,844,415 cycles
+     - 164 is accepted without a resynchronization and opens a window on
+       101 to 164. Echo 165 follows at once and must also be accepted, with
+       a third window at the beam port.
+   * - ``+test=long_gap``
+     - 2,844,416 cycles
+     - 164 resynchronizes. No window opens on the 62 echoes after it, and
+       echo 227 (the 64th after the gap) opens the second window, which
+       must leave the beam port.
+
+Both runs pass in ``make function SIGNOFF_JOBS=2``, where each took 38 to
+44 s of processor time in the mutant build. The main testbench's twelve runs
+took 18 s together in the same run (``rtl_simulation_s``).
+
+To see the checks fail, ``gap_expired`` was held at zero in a scratch copy of
+``rtl/ring_ctrl.sv`` that was not committed, so that the header gap never
+expires. The directed testbench and the gap bench were built on that copy
+with Verilator and run by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result with the gap never expiring
+   * - ``gap_600``
+     - fails with the 11 errors that it gives on b7e974e
+   * - ``gap_threshold``
+     - fails with the 4 errors that it gives on b7e974e
+   * - ``gap_tb +test=long_gap``
+     - fails. Echo 164 is accepted (RESYNCS 1 where 2 is expected) and opens
+       a window at once, and 34 windows have opened after echo 226 where 1
+       is expected.
+   * - ``gap_tb +test=short_gap``
+     - passes, because its header comes one cycle before the gap
 
 Mutant survivors
 ----------------
@@ -169,9 +262,39 @@ The sign-off mutant draw of commit d5393b1 caught 29 of 30 mutants over all
 modules and 16 of 20 in control logic. The slot sweep of the ``registers``
 run then caught one more, so ``signoff run --only mutants`` with the bench as
 it was then caught 29 of 30 and 17 of 20. The header gap counter of DR-12
-moved the draw in ``ring_ctrl``, and ``make function`` on that RTL catches 28
-of 30 and 17 of 20. Its survivors are four of the first draw and the last row
-below. The survivors and what was found about each:
+moved the draw in ``ring_ctrl``, and ``make function`` on that RTL caught 28
+of 30 and 17 of 20, because no run had a gap long enough for the mutant that
+inverts ``!header_valid && !resync_pending`` in ``gap_expired``. That mutant
+stops the gap flag from rising at the header gap and raises it instead just
+after a header decided one cycle short of the gap. With the gap bench,
+``make function SIGNOFF_JOBS=2`` gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - all benches
+     - main testbench alone
+   * - lines covered
+     - 98.9% (1,032 of 1,044)
+     - 98.9%
+   * - branches covered
+     - 96.4% (434 of 450)
+     - 96.4%
+   * - mutants caught, all modules
+     - 29 of 30 (one more proved equivalent)
+     - 28 of 30
+   * - mutants caught, control logic
+     - 17 of 20
+     - 17 of 20
+
+The ``gap_expired`` mutant is now caught by ``gap_tb +test=long_gap``, where
+echo 164 is accepted instead of resynchronizing. Run alone with the same
+mutant, ``+test=short_gap`` also fails, because echo 164 opens no window and
+echo 165 resynchronizes. A release counts the main testbench alone, where
+this mutant still survives. The four other survivors are listed below with
+what was found about each, beside the write-done mutant that the slot sweep
+now catches.
 
 .. list-table::
    :header-rows: 1
@@ -220,12 +343,3 @@ below. The survivors and what was found about each:
        (WINDOW_CYCLES 4,202,643) and passed without it, but the idle cycles
        alone took 44 s of its 48 s, against about 15 s for all twelve runs,
        so it is not one of the bench runs and the mutant still survives.
-   * - ``ring_ctrl`` condition ``!header_valid && !resync_pending`` of
-       ``gap_expired`` inverted
-     - a header decided one cycle short of the header gap raises the gap
-       flag, and the ring is invalidated just after that header
-     - only a header that far from the previous one shows it, and the bench
-       runs stay below 210,000 cycles. The ring_ctrl unit bench
-       (``tests/unit/ring/run.sh``) catches a copy with the fault planted,
-       because it requires the next header to be accepted, but it is not
-       one of the sign-off benches.
