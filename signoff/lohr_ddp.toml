@@ -69,8 +69,8 @@ extra_rules = false
 [power]
 workload = "test=workload"
 
-# each run idles through one header gap of 2,844,416 cycles, about 18 s, which
-# the main bench's time budget cannot hold
+# each run idles through one header gap of 2,844,416 cycles, 18 s alone and up
+# to 44 s in the mutant build, more than the main bench's budget can hold
 [[extra_bench]]
 top = "gap_tb"
 files = ["tb/axil_master.sv", "tests/extra/gap_tb.sv"]
