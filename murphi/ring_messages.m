@@ -203,6 +203,9 @@ begin
   else
     by_tag := 0;
   end;
+  if by_slot = 0 & by_tag = 0 then
+    return;
+  end;
 
   for s: slot_t do
     states[s] := slot_state[s];

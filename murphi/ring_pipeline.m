@@ -212,6 +212,9 @@ begin
   else
     amount_tag := 0;
   end;
+  if amount_slot = 0 & amount_tag = 0 then
+    return;
+  end;
 
   for s: slot_t do
     states[s] := slot_state[s];
