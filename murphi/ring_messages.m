@@ -148,7 +148,7 @@ end;
 function frontier_can_step(): boolean;
 var d: distance_t; s: slot_t;
 begin
-  if !synced then
+  if !synced | ring_test then
     return false;
   end;
   d := frontier_distance();
@@ -243,7 +243,9 @@ begin
   end;
   if synced then
     newest := 0;
-    frontier := rotate_tag(frontier, by_tag);
+    if !isundefined(frontier) then
+      frontier := rotate_tag(frontier, by_tag);
+    end;
     if !isundefined(last_window_tag) then
       last_window_tag := rotate_tag(last_window_tag, by_tag);
     end;
@@ -279,6 +281,18 @@ begin
   end;
   if !synced then
     undefine newest;
+    undefine frontier;
+    undefine run;
+    undefine last_window_tag;
+  elsif ring_test then
+    -- the exit clears every slot and unsynchronizes, so during the test only
+    -- the running window's data is kept
+    for s: slot_t do
+      slot_state[s] := EMPTY;
+      if !held_by_window(s) then
+        undefine slot_data[s];
+      end;
+    end;
     undefine frontier;
     undefine run;
     undefine last_window_tag;
@@ -346,7 +360,10 @@ end;
 -- so the next header waits for the jump
 function frontier_stale(): boolean;
 begin
-  return synced & !ring_test & frontier_distance() <= -SLOTS;
+  if !synced | ring_test then
+    return false;
+  end;
+  return frontier_distance() <= -SLOTS;
 end;
 
 function in_flight(s: slot_t): boolean;
@@ -549,7 +566,7 @@ end;
 -- the frontier stops during the ring test, because a window opened after
 -- entry would stay pending while the test writes its slots
 rule "frontier"
-  frontier_can_step() & !ring_test
+  !ring_test & frontier_can_step()
 ==>
 var d: distance_t; s: slot_t;
 begin
@@ -676,8 +693,10 @@ rule "settled"
 begin
 end;
 
+-- the frontier is undefined during the ring test, where it and the newest
+-- tag keep the values checked on entry
 invariant "frontier within a ring and one advance"
-  synced -> frontier_distance() >= -(SLOTS + REORDER) & frontier_distance() <= 1;
+  synced & !ring_test -> frontier_distance() >= -(SLOTS + REORDER) & frontier_distance() <= 1;
 
 invariant "pending queue bounded"
   pending_count <= QUEUE;
