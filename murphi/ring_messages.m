@@ -491,9 +491,62 @@ ruleset h: tag_t do
   end;
 end;
 
+-- guards of the rules that are not inputs
+function can_send_word(): boolean;
+begin
+  return demux_mode = KEEP & demux_sent < WORDS & flight_count < IN_FLIGHT;
+end;
+
+function can_end_echo(): boolean;
+begin
+  return demux_mode = KEEP & demux_sent = WORDS;
+end;
+
+function can_truncate(): boolean;
+begin
+  return demux_mode = KEEP & demux_sent < WORDS;
+end;
+
+function can_end_dropped(): boolean;
+begin
+  return demux_mode = SKIP;
+end;
+
+function can_write(): boolean;
+begin
+  return flight_count > 0;
+end;
+
+function can_step_frontier(): boolean;
+begin
+  return !ring_test & frontier_can_step();
+end;
+
+function can_start_window(): boolean;
+begin
+  return !running & pending_count > 0 & !ring_test;
+end;
+
+function can_finish_window(): boolean;
+begin
+  return running;
+end;
+
+function can_raise_idle(): boolean;
+begin
+  return ring_test & !ring_idle & demux_mode != KEEP & flight_count = 0 & !running;
+end;
+
+function moving(): boolean;
+begin
+  return can_send_word() | can_end_echo() | can_truncate() | can_end_dropped()
+       | can_write() | can_step_frontier() | can_start_window()
+       | can_finish_window() | can_raise_idle();
+end;
+
 -- echo body
 rule "kept word"
-  demux_mode = KEEP & demux_sent < WORDS & flight_count < IN_FLIGHT
+  can_send_word()
 ==>
 begin
   flight[flight_count].slot := demux_slot;
@@ -506,7 +559,7 @@ begin
 end;
 
 rule "tlast"
-  demux_mode = KEEP & demux_sent = WORDS
+  can_end_echo()
 ==>
 begin
   demux_mode := IDLE;
@@ -514,7 +567,7 @@ begin
 end;
 
 rule "truncated tlast"
-  demux_mode = KEEP & demux_sent < WORDS
+  can_truncate()
 ==>
 begin
   if slot_state[demux_slot] = WRITING then
@@ -525,7 +578,7 @@ begin
 end;
 
 rule "dropped echo ends"
-  demux_mode = SKIP
+  can_end_dropped()
 ==>
 begin
   demux_mode := IDLE;
@@ -534,7 +587,7 @@ end;
 
 -- router write
 rule "ring write"
-  flight_count > 0
+  can_write()
 ==>
 var e: word_entry_t;
 begin
@@ -566,7 +619,7 @@ end;
 -- the frontier stops during the ring test, because a window opened after
 -- entry would stay pending while the test writes its slots
 rule "frontier"
-  !ring_test & frontier_can_step()
+  can_step_frontier()
 ==>
 var d: distance_t; s: slot_t;
 begin
@@ -597,7 +650,7 @@ end;
 
 -- transform
 rule "window start"
-  !running & pending_count > 0 & !ring_test
+  can_start_window()
 ==>
 begin
   running_window := pending[0];
@@ -610,7 +663,7 @@ begin
 end;
 
 rule "window last read"
-  running
+  can_finish_window()
 ==>
 begin
   assert window_intact(running_window) "window data changed before its last read";
@@ -629,7 +682,7 @@ begin
 end;
 
 rule "ring idle"
-  ring_test & !ring_idle & demux_mode != KEEP & flight_count = 0 & !running
+  can_raise_idle()
 ==>
 begin
   ring_idle := true;
@@ -670,11 +723,13 @@ begin
   tidy();
 end;
 
--- Once the inputs stop, every internal rule makes progress and none can
--- fire forever, so a state in which nothing but this rule can fire must be
--- settled. A quiet state that is not settled is reported as stuck.
+-- Every internal rule makes progress and none can fire forever, so once the
+-- inputs stop the model comes to rest where only an input could fire, and it
+-- must be settled there. The inputs are stopped only in such states, because
+-- every state on the way to one is also reached with the inputs running. A
+-- quiet state that is not settled is reported as stuck.
 rule "inputs stop"
-  !quiet
+  !quiet & !moving()
 ==>
 begin
   quiet := true;
