@@ -5,7 +5,8 @@ const
   TAGS: 16;
   BANKS: 6;
   WORDS: 2;
-  BINS: 2 * WORDS;
+  -- three bins still give one kept and one advancing bank step per window
+  BINS: 3;
   FIFO_DEPTH: 4;
   QUEUE: SLOTS - WINDOW + 1;
   MAX_WAIT: 2;
