@@ -11,9 +11,10 @@ and the write path allow. ``ring_pipeline.m`` models ``ring_ctrl``,
 listed under Findings with the decision taken for each.
 
 Every state is rotated to put the newest pulse at tag 0 in slot 0, because the
-protocol only uses differences of tags and of slots. In the pipeline model a
-rotation of the slots moves every bank by the same amount, so bank conflicts
-are kept. Fields that carry no information in a state (slot data of empty and
+protocol only uses differences of tags and of slots. Only a header decision
+can move the newest pulse, so the rotation is skipped after every other
+event. In the pipeline model a rotation of the slots moves every bank by the
+same amount, so bank conflicts are kept. Fields that carry no information in a state (slot data of empty and
 failed slots outside a window, free queue entries, the demultiplexer's echo
 when it is idle) are undefined. The message model also stores the run already
 limited by the frontier distance, because ``ring_ctrl`` only uses the limited
@@ -61,7 +62,7 @@ is not a multiple of the slot count.
    * - range bins per window
      - 128
      - none
-     - 4
+     - 3
    * - banks
      - 6
      - none
@@ -85,7 +86,8 @@ is not a multiple of the slot count.
 
 The pipeline model's window of 4 slots in 6 banks gives the same bank steps
 as the real read stream at a range-bin boundary (3 when the word is kept and
-4 when it advances).
+4 when it advances). Bins 0 and 1 read word 0 and bin 2 reads word 1, so each
+window makes one step of each kind.
 
 Rules modelled
 --------------
@@ -121,9 +123,14 @@ window and releasing it after its last read, and the ring test (entry,
 ``RING_IDLE``, test writes to any slot, exit) and the header gap, which
 clears every slot and makes the next header resynchronize. Each slot also
 carries the tag and number of words that the ring holds for it, which the
-checks compare with the implied tag. Test writes are checked against the windows but change no
-slot data, because the exit clears every slot and no window is read during
-the test.
+checks compare with the implied tag. Test writes are checked against the
+windows but change no slot data, because the exit clears every slot and no
+window is read during the test. For the same reason the slot states, the
+frontier and the run are undefined while ``CONTROL.RING_TEST`` is set, and
+only the data of the running window's slots is kept. No header is accepted
+and the frontier stops during the test, so the newest tag and the frontier
+keep the values that were checked on entry, and the frontier check is made
+outside the test only.
 
 Headers arrive at any time while the demultiplexer is idle, with a tag from
 R + 1 behind to R + 2 ahead, or with any tag after core reset, the ring test
@@ -150,7 +157,8 @@ The model checks that:
 * a slot in the lock span is never written, and no word in flight targets a
   window's slot,
 * windows open in tag order and the pending queue never overflows,
-* the frontier lags the newest tag by at most a ring less one plus R,
+* the frontier lags the newest tag by at most a ring plus R (95 plus one
+  advance of 9 in the real design),
 * a complete slot holds only its own pulse's data, except during the ring
   test,
 * the ring test never writes a slot of a window,
@@ -158,7 +166,10 @@ The model checks that:
   demultiplexer are idle, every window is transformed and the frontier
   waits, or with the ring test set, ``RING_IDLE`` is set. Every internal
   rule makes progress, so a quiet state from which no rule can fire is
-  reported as stuck unless it is settled.
+  reported as stuck unless it is settled. The inputs are stopped only in
+  states where no internal rule can fire, because every state on the way to
+  such a state is also reached with the inputs running. The guards of the
+  internal rules are functions that the rules and this choice share.
 
 Pipeline model
 --------------
@@ -186,7 +197,7 @@ never overflows, that a slot is complete only when its own pulse's last word
 is in its bank, that no window opens on a slot with a write in the alignment,
 in the FIFO or in progress, that a slot in the lock span is never written,
 that every transform read finds the window's own data and that the frontier
-lags the newest tag by at most a ring less one plus R. Reads are never delayed
+lags the newest tag by at most a ring plus R. Reads are never delayed
 because a read is issued in every cycle with the enable high.
 
 Left out
@@ -206,9 +217,18 @@ Left out
 * The router's four-cycle read latency, the transform, ``beam_out`` and the
   register crossing are outside both models. The pipeline enable is a free
   input.
-* Windows take 16 reads instead of 8,192 and echoes 6 cycles instead of 129,
+* Windows take 12 reads instead of 8,192 and echoes 6 cycles instead of 129,
   so the pipeline model meets locked drops far more often than the real design
   at 9 kHz.
+* The pipeline model reads three range bins per window. The real stream makes
+  127 bin steps per window, alternately kept and advancing, and the model
+  makes one of each. A fourth bin would only repeat the kept step.
+* The message model does not check the frontier distance while the ring test
+  is set (Message model).
+* From a header gap or the exit from the ring test to the next header, the
+  message model stops the frontier. ``ring_ctrl`` keeps stepping it over the
+  cleared slots, where it can only skip. A gap that left a slot valid is
+  therefore not caught (Results).
 * Liveness is checked only as settling after the inputs stop. Fairness
   between new headers and the transform is not checked.
 
@@ -217,35 +237,90 @@ Results
 
 Both models are run by ``make model`` with rumur v2025.02.02, two threads,
 ``--pack-state off`` and an initial state set of 384 MiB, compiled with
-``cc -O2 -mcx16``. With the header rules of DR-12 and DR-13 (a header R + 1
-ahead accepted, R + 2 the nearest far header, and the header gap) neither
-model ends within the five-minute limit of ``make model``, which stops both.
-The same generated models run to the end without the limit gave:
+``cc -O2 -mcx16``. The run on the committed models gave:
+
+.. code-block:: text
+
+   ring_messages   5028996 states, 32043803 rules fired in 164s.
+   ring_pipeline   4972560 states, 32012436 rules fired in 174s.
+
+Neither model found an error.
+
+With the header rules of DR-12 and DR-13 (a header R + 1 ahead accepted,
+R + 2 the nearest far header, and the header gap) both models first ran past
+the five-minute limit of ``make model``, which stopped them. An advance of
+R + 1 moves the newest slot by half of the six-slot ring in one step, and the
+larger advance accounts for most of the growth. A message model that offers
+the header gap only with no window open still had 12,205,422 states. In the
+message model the ring states were stored again with the ring test set and
+again as quiet copies. The ring-test states that differ only in fields the
+test never reads made up 2,292,640 states, and half of the rest were quiet
+copies.
+
+The models were brought back under the limit without removing any of the new
+rules. Three of the changes leave the checked behaviour as it was:
+
+* the rotation is skipped when the newest pulse has not moved, which leaves
+  the state spaces unchanged and about halves the time per state,
+* the message model undefines the slot states, the frontier and the run
+  during the ring test, so the test no longer repeats every ring state,
+* the message model stops the inputs only where no internal rule can fire.
+  Before, every state also had a quiet copy.
+
+The pipeline model also reads three range bins instead of four, which leaves
+out part of the read stream (Left out).
 
 .. list-table::
    :header-rows: 1
 
    * - model
+     - version
      - states
      - rules fired
      - time
-     - result
+     - run
    * - ring_messages
+     - before the new header rules
+     - 5,480,236
+     -
+     - 206 s
+     - ``make model``
+   * - ring_messages
+     - new header rules
      - 12,349,702
      - 63,425,643
      - 529 s
-     - no error
+     - without the limit
+   * - ring_messages
+     - rotation skipped, ring test fields undefined
+     - 10,057,062
+     - 52,064,618
+     - 474 s
+     - without the limit, one thread
+   * - ring_messages
+     - and inputs stopped at rest
+     - 5,028,996
+     - 32,043,803
+     - 164 s
+     - ``make model``
    * - ring_pipeline
+     - before the new header rules
+     - 2,592,447
+     -
+     - 168 s
+     - ``make model``
+   * - ring_pipeline
+     - new header rules
      - 6,616,495
      - 42,593,216
      - 448 s
-     - no error
-
-Before these rules the models took 206 s (5,480,236 states) and 168 s
-(2,592,447 states). An advance of R + 1 moves the newest slot by half of the
-six-slot ring in one step, and the larger advance accounts for most of the
-growth. A message model that offers the header gap only with no window open
-still has 12,205,422 states.
+     - without the limit
+   * - ring_pipeline
+     - rotation skipped, three range bins
+     - 4,972,560
+     - 32,012,436
+     - 174 s
+     - ``make model``
 
 The first message model run with the new rules stopped with "windows out of
 tag order". A window stayed pending while locked drops moved the newest tag
@@ -263,9 +338,11 @@ first far distance) took 344 s, so only the nearest far distance, now R + 2,
 is offered.
 
 The following variants were run once to show that the models still catch the
-faults they are meant for. They are not kept in ``murphi/``. All but the last
-two were run on earlier versions of the models, with one crossing and the
-resynchronization to the slot after the newest.
+faults they are meant for. They are not kept in ``murphi/``. The first seven
+were run on earlier versions of the models, the first five of them with one
+crossing and the resynchronization to the slot after the newest. The rest
+were run on the committed models, built as by ``make model`` but run on one
+thread.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +387,35 @@ resynchronization to the slot after the newest.
      - no error (over the five-minute limit)
      - 9,860,394
      - 388 s
+   * - a header R + 2 ahead accepted as an advance
+     - ring_messages
+     - frontier more than a ring plus R behind
+     - 153
+     - 0.00 s
+   * - a header R + 2 ahead accepted as an advance
+     - ring_pipeline
+     - slot complete without its own last word
+     - 973
+     - 0.04 s
+   * - header gap that leaves the ring synchronized
+     - ring_messages
+     - complete slot with another pulse's data
+     - 4,771
+     - 0.16 s
+   * - ``RING_IDLE`` raised only while unsynchronized
+     - ring_messages
+     - deadlock (a quiet state that is not settled)
+     - 172
+     - 0.00 s
+   * - header gap that leaves the newest slot's state
+     - ring_messages
+     - no error
+     - 5,037,889
+     - 323 s
+
+The header gap that leaves a slot valid passes because the next header
+resynchronizes and clears every slot, and the model's frontier does not move
+before it.
 
 The variant with two crossings and the earlier slot rule fails through a far
 header. An echo is received, a header R + 1 ahead resynchronizes and is
