@@ -420,9 +420,12 @@ before it.
 The variant with two crossings and the earlier slot rule fails through a far
 header. An echo is received, a header R + 1 ahead resynchronizes and is
 truncated, and a header one behind it takes the echo's slot before the echo's
-last word is written. With two crossings and the current rule (``CROSSINGS``
-set to 2) the message model passes every check in 388 s, which is over the
-limit, so the committed model keeps one crossing.
+last word is written. Before the new header rules, the message model with two
+crossings and the current slot rule (``CROSSINGS`` set to 2) passed every
+check in 388 s, which is over the limit. With the new header rules and the
+cuts above it passes every check in 268 s (8,212,667 states, built as by
+``make model``). That is too close to the limit, so the committed model keeps
+one crossing.
 
 The pipeline model with the old slot rule passes when the far header is
 offered at R + 1, because it then resynchronizes to ``newest + 3``, which is
