@@ -5,7 +5,8 @@ const
   TAGS: 16;
   BANKS: 6;
   WORDS: 2;
-  BINS: 2 * WORDS;
+  -- three bins still give one kept and one advancing bank step per window
+  BINS: 3;
   FIFO_DEPTH: 4;
   QUEUE: SLOTS - WINDOW + 1;
   MAX_WAIT: 2;
@@ -211,6 +212,9 @@ begin
     amount_tag := newest;
   else
     amount_tag := 0;
+  end;
+  if amount_slot = 0 & amount_tag = 0 then
+    return;
   end;
 
   for s: slot_t do
