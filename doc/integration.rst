@@ -44,8 +44,10 @@ Resets and test
 
 core_rst_n and cfg_rst_n are active low and may be asserted asynchronously.
 Each is released inside the block through a two-stage synchronizer in its own
-domain. With test_mode high both resets reach the registers directly, so the
-tester controls them. scan_en must be low in functional operation and
+domain. Each must be held low for at least two cycles of its own clock, with
+that clock running, because the registers that the other domain reads clear
+from a synchronous copy of the reset. With test_mode high both resets reach
+the registers directly, so the tester controls them. scan_en must be low in functional operation and
 test_mode low outside test. The SRAM BIST ports are tied off inside the block,
 so the chip tests the ring through the AXI4-Lite ring test (see
 :doc:`specification`).
