@@ -22,7 +22,7 @@ proc snap {value grid {direction down}} {
   return [expr {round($steps) * $grid}]
 }
 
-# outline from the synthesized standard-cell area, without the buffers that
+# synthesized standard-cell area, without the buffers that
 # ABC inserts and that are removed below
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -37,11 +37,13 @@ repair_tie_fanout -separation 5 [get_full_name [lindex [get_lib_cells */sg13g2_t
 repair_tie_fanout -separation 5 [get_full_name [lindex [get_lib_cells */sg13g2_tiehi] 0]]/L_HI
 remove_buffers
 
-set core_area [expr {($cell_area + 6 * 263946.0) / 0.46}]
+# The outline is frozen with the RTL: 46% of the frozen netlist's 1,000,438 um2
+# plus the six SRAMs, at W = 1.3 H. Later netlists keep it, so the die that
+# the chip has planned for does not move.
 set site_width 0.48
 set row_height 3.78
-set core_height [snap [expr {sqrt($core_area / 1.3)}] $row_height up]
-set core_width [snap [expr {1.3 * $core_height}] $site_width up]
+set core_height [expr {550 * $row_height}]
+set core_width [expr {5631 * $site_width}]
 
 # The margin is the platform's 17.5 um raised to a whole number of sites and
 # rows, so that the cells lie on the routing tracks.
