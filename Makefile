@@ -58,6 +58,6 @@ signoff: gds views
 	grep -q ': met' build/flow/reports/track_use.txt
 	openroad -no_init -no_splash -exit -python scripts/power_sources.py build/flow/6_final.odb build/power_sources.toml
 	cmp build/power_sources.toml signoff/lohr_ddp.power.toml
-	cat build/flow/reports/clock_tree.txt
+	cat build/flow/reports/clock_tree_final.txt
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS)
 
