@@ -111,7 +111,9 @@ puts "eco: [llength $changed] cells added or changed, [array size nets] nets to 
 global_route -end_incremental
 
 detailed_route -output_drc $reports/eco_drc.rpt -output_maze $::env(LOHR_BUILD)/logs/eco_maze.log -verbose 1
-for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+# Two rounds left three port nets over the ratio in run 014, each needing
+# a further diode.
+for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp
   detailed_route -output_drc $reports/eco_drc.rpt -output_maze $::env(LOHR_BUILD)/logs/eco_maze.log -verbose 1
 }

@@ -15,7 +15,10 @@ write_db $::env(LOHR_BUILD)/7_route_first.odb
 
 # Wires that the router reshaped can break antenna rules again, and each
 # repair needs a further detailed route.
-for {set round 0} {$round < 3 && [repair_antennas sg13g2_antennanp]} {incr round} {
+# repair_antennas can report a change with no violation left, so the loop
+# asks check_antennas instead.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp
   detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(LOHR_BUILD)/logs/route_maze.log \
     -verbose 1
 }
