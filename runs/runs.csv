@@ -10,3 +10,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,logic_cells,no
 009_detailed_route,e1b576e,route,,,,0,0,,61159,first pass clean after five iterations in 43 min; 47 antenna diodes then started a second pass that was ended in pin access, so no routed database was written
 010_full_pass,7858d96,final,0.558,0,-0.336,0,0,,61159,synthesis to GDS on the RTL with the tuser reset; core_clk spread 1.06 ns after the tree; global route -0.101 ns and no overflow; detailed route clean after four passes (37 and 2 antenna diodes); flow extraction shows 148 hold misses
 011_first_signoff,a3b4e7c,signoff,,,-0.283,,,,61159,first whole sign-off run on run 010's GDS; fails slack (hold and output hold), clocks (two clock pins at 222 and 160 ps), electrical (bank 0 read data) and structure (two constant response bits)
+012_eco,cfc977d,eco,0.347,0,0.017,0,0,,61159,first ECO on run 010's routed database (hold margin 0.05 ns; 67 + 391 buffers; 1 clock pin; 3289 nets routed again; two antenna rounds); flow extraction
+013_eco_signoff,cfc977d,signoff,,,-0.012,,,,61159,signoff timing layout and structure on run 012; hold -0.012 ns at fast on 3 endpoints; one clock pin at 160 ps; 2 pins 2% over the slew limit
+014_clean_rebuild,b7e974e,final,0.309,0,0.029,0,0,,61159,make signoff from an empty build at 12 threads through GDS; every stage up to the ECO equal to runs 010 and 012; ECO with raised margins (152 + 1138 buffers and 2 clock pins); 3 port nets over the antenna ratio
