@@ -12,69 +12,76 @@ It is one flat hard macro on IHP SG13G2, closed at 100 MHz on core_clk.
 ![Routed layout: Metal2 in blue, Metal3 in red, Metal4 in green, Metal5 in
 orange, TopMetal1 in grey, SRAMs as their abstracts](doc/images/routed.png)
 
-The picture is the routed database of run 010 before the ECO stage
+The picture is the final database of run 014, after the ECO stage
 (`make final-picture`, drawn by `flow/scripts/final_picture.py`).
 
-The block is **not signed off**. The RTL is frozen at commit `7858d96`
-with the outline below. Run 010 took it from synthesis to GDS, and the first
-whole `signoff` run on that GDS (run 011) passed every check that ended
-except `slack` (hold), `clocks` (two clock pins), `electrical` (bank 0's
-read-data nets) and `structure` (two constant response bits, now listed as
-intended). Its DRC had not ended after three hours. The ECO
-stage then repaired the routed database (run 012). Its timing and layout
-sign-off (run 013) leaves hold at -0.012 ns on three endpoints at fast, one
-clock pin at 160 ps and two pins 2% over the slew limit. The ECO's margins
-were raised for the next pass, which is not yet recorded. `signoff/pending`
-lists each miss with its figure.
+The block is **not signed off**. The RTL was frozen at commit `7858d96`
+with the outline below. Run 014 rebuilt it from a clean checkout of
+`b7e974e` to GDS, through the ECO stage with its raised margins, and the
+whole `signoff` run on that GDS (run 015, recorded in `runs/signoff.csv`)
+ended with SIGNOFF FAIL. Its one real miss is the antenna check, with three
+port nets over the ratio. Slack, clocks and electrical failed only because
+their rows from run 013 were still in `signoff/pending` with nothing left
+under them (setup +0.166 ns and hold +0.009 ns at the worst corners). DRC
+and LVS passed. `signoff/pending` lists each miss with its figure.
+
+After that run, three cases of the second review changed the RTL, each for
+a failing directed test (DR-12 to DR-14 in `doc/design_review.rst`): the
+header table accepts an echo nine ahead, a header gap of 2,844,416 cycles
+resynchronizes the ring, and the registers that one clock domain reads from
+the other clear on their own clock edge. These pass the bench, coverage,
+mutants, the four-state check and every directed case, and a trial
+placement of the new netlist passes the floorplan check and the scan shift
+with setup at -0.10 ns. They have not yet been through the routed flow, so
+the figures below from runs 014 and 015 are of the RTL of `7858d96`.
 
 ## Targets and results
 
 | target | requirement | result | from |
 | --- | --- | --- | --- |
-| window time | at most 9,000 cycles | 8,339 cycles | signoff bench `test=workload`, run 011 |
+| window time | at most 9,000 cycles | 8,339 cycles | signoff bench `test=workload`, run 015 |
 | dropped echoes at 9 kHz | 0 | 0 | same run |
-| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,159 | signoff size, run 011 (synthesis of run 010) |
-| starting utilization | 46% | 46.0% at floorplan | `scripts/check_floorplan.py`, run 006; run 010 has the same netlist area |
-| core outline (frozen) | W = 1.3 H | 2,702.88 x 2,079.00 um (1.3001), die 2,738.40 x 2,116.80 um | floorplan of run 010, goals in `signoff/lohr_ddp.toml` |
-| setup, func and shift, every corner | no negative slack | met at every corner | signoff slack, runs 011 and 013 |
-| hold, func and shift, every corner | no negative slack | -0.012 ns at fast, 3 endpoints (before the ECO -0.283 ns at slow, 171 endpoints at fast) | signoff slack, run 013 (run 011 before) |
-| clock-pin slew at typical | at most 150 ps | 160 ps on one pin (222 and 160 ps before the ECO) | signoff clocks, run 013 (run 011 before) |
-| slew and capacitance | Liberty limits | slew 2 pins 2% over at slow, capacitance met (41 and 8 pins over before the ECO) | signoff electrical, run 013 (run 011 before) |
-| port registers near the mean clock arrival | within 500 ps | met | signoff clocks, run 011 |
-| detailed routing, antennas | no violation | none | signoff routing and antenna, run 011 |
-| static IR drop | at most 3% per rail | met | signoff ir, run 011 |
-| LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 011 |
-| DRC | no marker | the front-end, back-end and well rule sets found no marker; two of the kit's extra rule sets had not ended after three hours | signoff drc, run 011 (unfinished) |
-| router-region track use, Metal2 to Metal5 | at most 90% | 85.0% Metal2, 76.4% Metal3, 42.8% Metal4, 32.4% Metal5 | run 010 (`flow/scripts/track_use.tcl`) |
-| line and branch coverage | 90% | 98.8% lines, 96.6% branches | signoff coverage, run 011 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff mutants, run 011 |
-| equivalence, gate-level bench | pass | pass | signoff equiv, rtl, gatesim, run 011 |
-| ring protocol models | no error, under 5 minutes | both pass (206 s, 168 s) | `make model`, commit `6640370` |
+| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,159 | signoff size, run 015 (synthesis of run 014) |
+| starting utilization | 46% | 46.0% at floorplan | `scripts/check_floorplan.py`, run 014 |
+| core outline (frozen) | W = 1.3 H | 2,702.88 x 2,079.00 um (1.3001), die 2,738.40 x 2,116.80 um | floorplan of run 014, goals in `signoff/lohr_ddp.toml` met in run 015 |
+| setup and hold, func and shift, every corner | no negative slack | met at every corner, setup +0.166 ns and hold +0.009 ns at worst (before the second ECO hold was -0.012 ns at fast, run 013) | signoff slack, run 015 |
+| clock-pin slew at typical | at most 150 ps | met (160 ps on one pin in run 013) | signoff clocks, run 015 |
+| slew and capacitance | Liberty limits | met (2 pins 2% over in run 013) | signoff electrical, run 015 |
+| port registers near the mean clock arrival | within 500 ps | met | signoff clocks, run 015 |
+| detailed routing | no violation | none | signoff routing, run 015 |
+| antennas | no violation | 3 port nets over the ratio of 200 (567 to 719) | signoff antenna, run 015 |
+| static IR drop | at most 3% per rail | 0.19% on VDD, 0.18% on VSS | signoff ir, run 015 |
+| LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 015 |
+| DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules and density not run) | signoff drc, run 015 |
+| router-region track use, Metal2 to Metal5 | at most 90% | 85.0% Metal2, 76.4% Metal3, 42.8% Metal4, 32.4% Metal5 | run 014 (`flow/scripts/track_use.tcl`) |
+| line and branch coverage | 90% | 98.8% lines, 96.6% branches (frozen RTL); 98.9% and 96.4% with the DR-12 to DR-14 changes | signoff coverage, run 015; `make function` at the merge of those changes |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (both RTLs) | signoff mutants, run 015 and the same `make function` |
+| equivalence, gate-level bench | pass | pass (rtl rests 6 of 33,847 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 015 |
+| ring protocol models | no error, under 5 minutes | both pass (164 s, 174 s) after they were cut down for the new header rules | `make model`, commit `cacd36e` |
 
 ## Status
 
 Closed: the specification and interface documents, the bit-exact model and
-its cases, the Murphi models of the ring protocol, the full RTL with one lane
-(frozen), the twelve-run testbench, the constraints for func and shift, and
-the flow from ORFS synthesis through the project's own floorplan, grid,
-scan, placement, clock tree, global route, detailed route, ECO and finish
-stages to GDS. Run records are in `runs/`.
+its cases, the Murphi models of the ring protocol, the full RTL with one lane,
+the twelve-run testbench with the header-gap bench, the constraints for func
+and shift, and the flow from ORFS synthesis through the project's own
+floorplan, grid, scan, placement, clock tree, global route, detailed route,
+ECO and finish stages to GDS. Run records are in `runs/`.
 
 Open:
 
-- the hold, clock-slew and slew misses of run 013, for which the ECO stage's
-  margins were raised. The function, logic and deck checks (DRC, LVS,
-  equivalence, gate-level simulation) have not been run on an ECO database,
-  and a whole sign-off run of it is still to be made;
-- `make signoff` from a clean checkout was run up to the first detailed-route
-  pass at commit `ebfbdf8` and then stopped to free the machine, so it has not
-  yet run to its end, and the ECO stage came after it;
-- three cases of the second review hold on the frozen RTL (DR-12 to DR-14
-  in `doc/design_review.rst`): a gap of 512 or more pulses mixes old and new
-  echoes in a window, an echo eight places early resynchronizes the ring, and
-  a reset asserted alone changes registers that the other clock domain
-  samples without a synchronizer. `make directed` runs their tests, and
-  two of them fail;
+- three port nets of run 015 over the antenna ratio (567 to 719 against
+  200), each into a hold delay cell from the ECO. The ECO stage now allows
+  four antenna rounds instead of two;
+- DRC ran without the kit's extra rule sets and without the density check,
+  which the command leaves out at this size, and hold is met by only 9 ps
+  at the worst corner;
+- the RTL changes of DR-12 to DR-14 have not been through the routed flow.
+  The floorplan now keeps the frozen outline, which the new netlist
+  (1,001,620 um2 of cells, 0.1% more) would otherwise have moved;
+- `make signoff` ran from a clean checkout through GDS (run 014), and its
+  remaining steps were then run by hand side by side with the same commands,
+  so it has not yet run to its end in one command;
 - `LANES = 2` is not implemented and stops elaboration (one lane was chosen at
   the first synthesis);
 - four mutant survivors, with reasons in `doc/verification.rst`. Bit 22 of
