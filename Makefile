@@ -30,7 +30,7 @@ check-floorplan: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_place.odb -j $(SIGNOFF_JOBS)
 
-ci: test-model xcheck function check-floorplan scan-shift early
+ci: test-model xcheck directed function check-floorplan scan-shift early
 
 # scan shift through the stitched chains, and unknowns after reset
 SCAN_DB ?= build/flow/4_place.odb
@@ -43,7 +43,7 @@ scan-shift: place
 xcheck:
 	scripts/xcheck/run.sh
 
-# directed cases of the second review, outside CI
+# directed cases of the second review
 .PHONY: directed
 directed:
 	tests/directed/run.sh

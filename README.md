@@ -102,10 +102,12 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, `signoff run signoff/lohr_ddp.toml --only
-lock,design,bench,mutants,coverage`, the flow through placement, the placed
-floorplan check (`scripts/check_floorplan.py`) and `signoff run --early` on the
-placed database.
+It runs the model's tests, the four-state check after reset, the directed
+cases of the second review (`make directed`), `signoff run
+signoff/lohr_ddp.toml --only lock,design,bench,mutants,coverage` (the header
+gap bench included), the flow through placement, the placed floorplan check
+(`scripts/check_floorplan.py`), the scan shift and `signoff run --early` on
+the placed database.
 
 Other targets: `make bench` (lock, design and the twelve bench runs),
 `make cases` (regenerates `tests/cases/` from the model), `make model` (the
