@@ -53,7 +53,18 @@ command fails a row with nothing under it:
    FAIL  electrical   19 of 20 items passed, 597 s
            fail pending/slew/*: nothing fails under the pending row lohr_ddp:electrical:slew/*: remove the row
 
-The rows are removed. The one real miss is the antenna check:
+The rows are removed. Run again on the same database with the new
+``signoff/pending`` (``--only antenna,slack,clocks,electrical``), slack,
+clocks and electrical pass and antenna stands open under its row:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 169 s
+   PASS  electrical   19 of 19 items passed, 469 s
+   PASS  slack        39 of 39 items passed, 471 s
+   PASS  clocks       16 of 16 items passed, 719 s
+
+The one real miss is the antenna check:
 
 .. code-block:: text
 

@@ -22,8 +22,9 @@ whole `signoff` run on that GDS (run 015, recorded in `runs/signoff.csv`)
 ended with SIGNOFF FAIL. Its one real miss is the antenna check, with three
 port nets over the ratio. Slack, clocks and electrical failed only because
 their rows from run 013 were still in `signoff/pending` with nothing left
-under them (setup +0.166 ns and hold +0.009 ns at the worst corners). DRC
-and LVS passed. `signoff/pending` lists each miss with its figure.
+under them (setup +0.166 ns and hold +0.009 ns at the worst corners). With
+those rows removed, the three pass on the same database and antenna stands
+open. DRC and LVS passed. `signoff/pending` lists each miss with its figure.
 
 After that run, three cases of the second review changed the RTL, each for
 a failing directed test (DR-12 to DR-14 in `doc/design_review.rst`): the
