@@ -1,6 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corner_slack.tcl
 source [file dirname [info script]]/clock_balance.tcl
+source [file dirname [info script]]/buffer_chains.tcl
 read_db $::env(LOHR_BUILD)/5_1_clock_tree.odb
 read_sdc $::env(LOHR_SDC)
 source $platform/setRC.tcl
@@ -117,6 +118,15 @@ report_corner_slack $reports/cts_before_repair.txt
 # the SRAM pin edges moves cells far enough to undo part of the repair, so it
 # is run twice.
 for {set round 0} {$round < 2} {incr round} {
+  repair_timing -setup -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# buffer chains
+if {[remove_buffer_chains] > 0} {
+  estimate_parasitics -placement
   repair_timing -setup -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
   detailed_placement
