@@ -228,11 +228,26 @@ one ahead, so the tag table alone would accept it.
      - 2,844,416 cycles
      - 164 resynchronizes. No window opens on the 62 echoes after it, and
        echo 227 (the 64th after the gap) opens the second window, which
-       must leave the beam port.
+       must leave the beam port. Echo 228 then comes 4,096 cycles before
+       core cycle 2^22 (4,194,304) after the core reset, which is inside
+       the next header gap, and opens a third window across that cycle.
 
-Both runs pass in ``make function SIGNOFF_JOBS=2``, where each took 38 to
-44 s of processor time in the mutant build. The main testbench's twelve runs
-took 18 s together in the same run (``rtl_simulation_s``).
+After each window at the beam port, both runs read WINDOW_CYCLES and
+WINDOW_CYCLES_MAX. Each must be longer than the cycles from first to last
+beat of the last window (or of the longest window, for the maximum), by at
+most 400 cycles, which is the bound of the main testbench. The window time is
+the difference of two readings of the cycle counter in ``csr_core``, so a
+fault in its bit 22 can only show in a window that spans the first rise of
+that bit. The third window of ``long_gap`` is such a window, and the run
+fails if its beats do not span cycle 2^22.
+
+Both runs pass in ``make function SIGNOFF_JOBS=2``. In the mutant build
+``short_gap`` took 30 to 34 s of processor time and ``long_gap`` 48 s. The
+earlier ``long_gap``, which ended after the second window, took 32 s when
+built by hand on the same mutated RTL and run beside the new one (47 s), so
+the third window adds about 15 s to each run of ``long_gap``. In a plain
+Verilator build of the RTL, ``long_gap`` takes 28 s against 18 s before. The main
+testbench's twelve runs took 17 s together (``rtl_simulation_s``).
 
 To see the checks fail, ``gap_expired`` was held at zero in a scratch copy of
 ``rtl/ring_ctrl.sv`` that was not committed, so that the header gap never
@@ -255,6 +270,41 @@ with Verilator and run by hand.
    * - ``gap_tb +test=short_gap``
      - passes, because its header comes one cycle before the gap
 
+csr_core testbench
+------------------
+
+``csr`` sends ``csr_core`` only the counter indices 0x20 to 0x29 and the two
+ring accesses, so the rest of the request decode in ``csr_core`` cannot be
+reached from the ports of the block. ``csr_core_tb`` in
+``tests/extra/csr_core_tb.sv`` drives ``csr_core`` alone at its own request
+port, with its own reset, pulses on the event inputs and a ring model that
+answers each access three cycles after it starts. It is the second
+``[[extra_bench]]``, with one run (``+test=requests``) of about 1,100
+cycles. Each request is answered once, with its own sequence bit, and the
+run checks the answers below. Every read and write index is swept twice,
+before and after the ring accesses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - answer
+   * - read of 0x20 to 0x27
+     - the event counter, after a different number of pulses on each event
+       input (1 to 9)
+   * - read of 0x28 and 0x29
+     - WINDOW_CYCLES 120 and WINDOW_CYCLES_MAX 300, after windows of 300
+       and 120 cycles
+   * - any other read index, and every write, while ``ring_idle`` is low
+     - the error flag, and no ring access starts
+   * - RING_WRITE written and RING_READ read while ``ring_idle`` is high,
+       banks 0 to 5
+     - one ring access at ``ring_address`` with ``ring_write_data``, no
+       error, and for the read the ring word as response data
+   * - the same accesses to banks 6 and 7, RING_WRITE read, RING_READ
+       written
+     - the error flag, and no ring access starts
+
 Mutant survivors
 ----------------
 
@@ -267,7 +317,14 @@ of 30 and 17 of 20, because no run had a gap long enough for the mutant that
 inverts ``!header_valid && !resync_pending`` in ``gap_expired``. That mutant
 stops the gap flag from rising at the header gap and raises it instead just
 after a header decided one cycle short of the gap. With the gap bench,
-``make function SIGNOFF_JOBS=2`` gave these figures.
+``make function SIGNOFF_JOBS=2`` caught 29 of 30 and 17 of 20, and four
+mutants survived.
+
+The window across core cycle 2^22 in ``long_gap`` and ``csr_core_tb`` were
+then added for two of those survivors. ``make function SIGNOFF_JOBS=2`` with
+both gave these figures (``build/signoff/function/report.json``). Its draw
+holds the mutants of the four earlier survivors, as numbers 13, 96, 98 and
+109.
 
 .. list-table::
    :header-rows: 1
@@ -285,16 +342,45 @@ after a header decided one cycle short of the gap. With the gap bench,
      - 29 of 30 (one more proved equivalent)
      - 28 of 30
    * - mutants caught, control logic
-     - 17 of 20
+     - 18 of 20
      - 17 of 20
 
-The ``gap_expired`` mutant is now caught by ``gap_tb +test=long_gap``, where
-echo 164 is accepted instead of resynchronizing. Run alone with the same
-mutant, ``+test=short_gap`` also fails, because echo 164 opens no window and
-echo 165 resynchronizes. A release counts the main testbench alone, where
-this mutant still survives. The four other survivors are listed below with
-what was found about each, beside the write-done mutant that the slot sweep
-now catches.
+Mutant 109 (bit 22 of ``cycle + 32'd1`` stuck at 1) is now caught by
+``long_gap``, where WINDOW_CYCLES and WINDOW_CYCLES_MAX read 4,202,643 after
+the third window, whose beats took 8,190 cycles. The ``gap_expired`` mutant
+is caught by ``short_gap``, which now runs first because it is the shorter
+run. Mutant 96 still survives, because the mutant check builds every bench on
+the RTL with only the top replaced by the flattened top that holds the
+mutants. ``csr_core_tb`` instantiates ``csr_core`` from ``rtl/csr_core.sv``,
+which carries no mutant, and its run from that check's build passes with
+mutant 96 selected. The coverage is unchanged, because the main testbench
+already reaches every line and branch of ``csr_core`` but the default state.
+The run took 27.5 minutes, of which the mutant check took 1,650 s.
+
+Each new check was also run by hand on a scratch copy of ``rtl/`` with one
+fault planted, built with Verilator, and on ``rtl/`` itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - fault planted in the copy
+     - result on the copy
+     - result on ``rtl/``
+   * - ``csr_core_tb +test=requests``
+     - ``request_index[3:0] <= 4'd9`` replaced by 1 in ``counter_read``
+     - fails with 12 errors. Reads of 0x2A to 0x2F come back without the
+       error flag, in both sweeps.
+     - passes
+   * - ``gap_tb +test=long_gap``
+     - bit 22 of the ``cycle`` register held at 1
+     - fails. WINDOW_CYCLES and WINDOW_CYCLES_MAX read 4,202,643 after the
+       third window.
+     - passes
+
+The survivors are listed below with what was found about each, beside the
+two mutants that the slot sweep and the third window of ``long_gap`` now
+catch.
 
 .. list-table::
    :header-rows: 1
@@ -330,16 +416,16 @@ now catches.
      - indices above 9 would read as counters
      - ``csr`` never sends such an index, so the logic is redundant at the
        ports. Reads of 0x0A8 to 0x0BC are checked to give SLVERR.
+       ``csr_core_tb`` reads indices 0x2A to 0x2F at the port of
+       ``csr_core`` and catches the fault planted by hand, but the mutant
+       check cannot plant it in that testbench, so no bench that it runs can
+       catch this mutant.
    * - ``csr_core`` bit 22 of the cycle counter stuck at 1
      - window times are differences of two counter values
-     - the documents define WINDOW_CYCLES and WINDOW_CYCLES_MAX only as
-       window times, and no absolute reading of the counter. Only a window
-       that spans core cycle 2^22 after a core reset shows the fault, with a
-       reading 2^22 too long, and the runs stay below 210,000 cycles. Every
-       WINDOW_CYCLES read is now also bounded from above, at most 400 cycles
-       more than the span of the window's beats (the fill latency is about
-       150). A trial copy of the bench that idled 4,180,300 cycles after reset
-       before the ``workload`` stream caught a copy with the fault planted
-       (WINDOW_CYCLES 4,202,643) and passed without it, but the idle cycles
-       alone took 44 s of its 48 s, against about 15 s for all twelve runs,
-       so it is not one of the bench runs and the mutant still survives.
+     - caught by ``gap_tb +test=long_gap``. Only a window that spans core
+       cycle 2^22 after a core reset shows the fault, with a reading 2^22
+       too long, and the runs of the main testbench stay below 210,000
+       cycles. An earlier trial idled 4,180,300 cycles before the
+       ``workload`` stream and took 48 s. ``long_gap`` already idles
+       through a header gap, so it needs only about 1.34 million cycles more
+       to reach cycle 2^22, and its third window spans it.

@@ -69,12 +69,22 @@ extra_rules = false
 [power]
 workload = "test=workload"
 
-# each run idles through one header gap of 2,844,416 cycles, 18 s alone and up
-# to 44 s in the mutant build, more than the main bench's budget can hold
+# each run idles through one header gap of 2,844,416 cycles, and long_gap goes
+# on past core cycle 2^22 (4.2 million cycles), so the runs take 20 to 28 s
+# alone and up to 48 s in the mutant build, more than the main bench's budget
+# can hold
 [[extra_bench]]
 top = "gap_tb"
 files = ["tb/axil_master.sv", "tests/extra/gap_tb.sv"]
 plusargs = ["+test=short_gap", "+test=long_gap"]
+
+# csr_core alone at its request port, for the indices above 0x29 that csr
+# never sends. The mutant check plants its mutants in the flattened top only,
+# so this bench runs an unmutated csr_core there and cannot catch one.
+[[extra_bench]]
+top = "csr_core_tb"
+files = ["tests/extra/csr_core_tb.sv"]
+plusargs = ["+test=requests"]
 
 # frozen outline, from the synthesis of the frozen RTL at 46% utilization
 [[goal]]

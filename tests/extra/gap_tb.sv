@@ -3,8 +3,9 @@
 module gap_tb;
 
   localparam longint GAP_CYCLES = 2_844_416;
-  localparam longint WATCHDOG_CYCLES = GAP_CYCLES + 200_000;
+  localparam longint BIT22_CYCLES = 4_194_304;
   localparam int FIRST_TAG = 100;
+  localparam int FILL_CYCLES_LIMIT = 400;
 
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_ECHOES_ACCEPTED = 12'h080;
@@ -12,6 +13,8 @@ module gap_tb;
   localparam logic [11:0] ADDR_RESYNCS = 12'h08C;
   localparam logic [11:0] ADDR_WINDOWS_OPENED = 12'h090;
   localparam logic [11:0] ADDR_WINDOWS_DONE = 12'h094;
+  localparam logic [11:0] ADDR_WINDOW_CYCLES = 12'h0A0;
+  localparam logic [11:0] ADDR_WINDOW_CYCLES_MAX = 12'h0A4;
 
   localparam logic [1:0] OKAY = 2'b00;
 
@@ -21,9 +24,14 @@ module gap_tb;
   real cfg_skew;
   real drive_delay;
   int errors = 0;
+  longint watchdog_cycles = GAP_CYCLES + 200_000;
   longint core_cycle = 0;
+  longint reset_cycle = 0;
   longint header_cycle = 0;
   int windows_out = 0;
+  longint window_first_cycle = 0;
+  longint last_span = 0;
+  longint max_span = 0;
 
   // ports
   logic core_clk = 1'b0;
@@ -147,9 +155,15 @@ module gap_tb;
 
   always @(posedge core_clk) begin
     core_cycle++;
-    if (m_axis_beam_tvalid && m_axis_beam_tlast)
+    if (m_axis_beam_tvalid && m_axis_beam_tuser[7])
+      window_first_cycle = core_cycle;
+    if (m_axis_beam_tvalid && m_axis_beam_tlast) begin
       windows_out++;
-    if (core_cycle == WATCHDOG_CYCLES) begin
+      last_span = core_cycle - window_first_cycle;
+      if (last_span > max_span)
+        max_span = last_span;
+    end
+    if (core_cycle == watchdog_cycles) begin
       fail("watchdog: the run did not end");
       finish_run();
     end
@@ -229,11 +243,28 @@ module gap_tb;
     fail("STATUS.CORE_READY did not rise in 16 reads");
   endtask
 
+  // window time of the last window and the longest, from the first read,
+  // which comes about 150 cycles before the first beat
+  task automatic expect_window_cycles();
+    logic [31:0] data;
+    logic [1:0] resp;
+    axil.read(ADDR_WINDOW_CYCLES, data, resp);
+    $display("  %-16s %0d (beats took %0d)", "WINDOW_CYCLES", data, last_span);
+    if (resp !== OKAY || data <= last_span || data > last_span + FILL_CYCLES_LIMIT)
+      fail($sformatf("WINDOW_CYCLES %0d (response %0d) against %0d cycles of beats", data, resp, last_span));
+    axil.read(ADDR_WINDOW_CYCLES_MAX, data, resp);
+    $display("  %-16s %0d (beats took %0d at most)", "WINDOW_CYCLES_MAX", data, max_span);
+    if (resp !== OKAY || data <= max_span || data > max_span + FILL_CYCLES_LIMIT)
+      fail($sformatf("WINDOW_CYCLES_MAX %0d (response %0d) against %0d cycles of beats", data, resp, max_span));
+  endtask
+
   task automatic wait_windows_out(input int count);
     for (int i = 0; i < 20 && windows_out < count; i++)
       core_wait(1000);
     if (windows_out < count)
       fail($sformatf("%0d windows out, expected %0d", windows_out, count));
+    else
+      expect_window_cycles();
   endtask
 
   task automatic fill_ring();
@@ -293,11 +324,34 @@ module gap_tb;
     expect_counter(ADDR_WINDOWS_OPENED, "WINDOWS_OPENED", 2);
     wait_windows_out(2);
     expect_counter(ADDR_WINDOWS_DONE, "WINDOWS_DONE", 2);
+    window_across_bit22();
+  endtask
+
+  // Window times are differences of two readings of the core's cycle
+  // counter, so a fault in an upper bit only shows in a window that spans the
+  // bit's first rise. Echo 228 opens a window about 4,000 cycles before
+  // bit 22 rises, 1.3 million cycles after header 227 and so inside the
+  // header gap.
+  task automatic window_across_bit22();
+    int tag = FIRST_TAG + 128;
+    longint first;
+    send_echo_at(tag, reset_cycle + BIT22_CYCLES - 4096);
+    core_wait(400);
+    $display("after echo %0d, %0d cycles after the core reset:", tag, header_cycle - reset_cycle);
+    expect_counter(ADDR_RESYNCS, "RESYNCS", 2);
+    expect_counter(ADDR_WINDOWS_OPENED, "WINDOWS_OPENED", 3);
+    wait_windows_out(3);
+    first = window_first_cycle - reset_cycle;
+    if (first + 16 > BIT22_CYCLES || first + last_span < BIT22_CYCLES + 16)
+      fail($sformatf("the third window's beats came %0d to %0d cycles after the reset, not across %0d", first,
+                     first + last_span, BIT22_CYCLES));
   endtask
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "short_gap";
+    if (test_name == "long_gap")
+      watchdog_cycles = BIT22_CYCLES + 200_000;
     void'($value$plusargs("period_ns=%f", period_ns));
     half_period = period_ns / 2.0;
     cfg_skew = period_ns * 0.03;
@@ -316,6 +370,7 @@ module gap_tb;
       core_wait(8);
       cfg_rst_n = 1'b1;
       core_rst_n = 1'b1;
+      reset_cycle = core_cycle;
       core_wait(8);
     end
     wait_core_ready();

@@ -56,7 +56,7 @@ the figures below from runs 014 and 015 are of the RTL of `7858d96`.
 | DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules and density not run) | signoff drc, run 015 |
 | router-region track use, Metal2 to Metal5 | at most 90% | 85.0% Metal2, 76.4% Metal3, 42.8% Metal4, 32.4% Metal5 | run 014 (`flow/scripts/track_use.tcl`) |
 | line and branch coverage | 90% | 98.8% lines, 96.6% branches (frozen RTL); 98.9% and 96.4% with the DR-12 to DR-14 changes | signoff coverage, run 015; `make function` at the merge of those changes |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (both RTLs) | signoff mutants, run 015 and the same `make function` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (both RTLs); 29 of 30, 18 of 20 once the gap bench's `long_gap` spans core cycle 2^22 | signoff mutants, run 015 and the same `make function`; `make function` with that run |
 | equivalence, gate-level bench | pass | pass (rtl rests 6 of 33,847 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 015 |
 | ring protocol models | no error, under 5 minutes | both pass (164 s, 174 s) after they were cut down for the new header rules | `make model`, commit `cacd36e` |
 
@@ -85,8 +85,10 @@ Open:
   so it has not yet run to its end in one command;
 - `LANES = 2` is not implemented and stops elaboration (one lane was chosen at
   the first synthesis);
-- four mutant survivors, with reasons in `doc/verification.rst`. Bit 22 of
-  the cycle counter needs a run of over 4.2 million cycles to show;
+- three mutant survivors, with reasons in `doc/verification.rst`. The
+  counter index compare in `csr_core` is redundant at the ports, and the
+  unit testbench `csr_core_tb` that reaches it runs no mutant in the
+  sign-off check;
 - the detailed router misreads the stored wires of nets to SRAM pins and
   ports once a routed database is read again (DRT-1010), so the ECO stage
   routes those nets again as well.
