@@ -112,7 +112,7 @@ $(LOHR_BUILD)/5_cts.odb: $(LOHR_BUILD)/keys/cts
 groute: $(LOHR_BUILD)/6_groute.odb
 
 $(LOHR_BUILD)/keys/groute: $(LOHR_BUILD)/5_cts.odb $(LOHR_FLOW)/scripts/groute.tcl $(LOHR_FLOW)/scripts/track_use.tcl \
-		$(LOHR_FLOW)/scripts/buffer_chains.tcl $(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
+		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
 	$(call lohr_key,,$(LOHR_ROUTE_WNS_LIMIT))
 
 $(LOHR_BUILD)/6_groute.odb: $(LOHR_BUILD)/keys/groute

@@ -3,7 +3,9 @@
 # -0.30 ns). Every rebuffer cell that drives, or is driven by, another one
 # alone is removed, and the caller repairs again. remove_buffers with no
 # argument strips every buffer, the clock tree too, so it is never called
-# with an empty list.
+# with an empty list. Only the tree stage calls it, because remove_buffers
+# on a globally routed database stopped with a segmentation fault in the
+# router's removeNet (run 016).
 proc remove_buffer_chains {} {
   set block [ord::get_db_block]
   set names {}

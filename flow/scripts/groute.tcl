@@ -1,6 +1,5 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corner_slack.tcl
-source [file dirname [info script]]/buffer_chains.tcl
 read_db $::env(LOHR_BUILD)/5_cts.odb
 set ::clock_tree_built 1
 source $::env(LOHR_SDC)
@@ -34,10 +33,6 @@ estimate_parasitics -global_routing
 report_corner_slack $reports/groute_before_repair.txt
 repair_design
 repair_timing -setup -verbose
-if {[remove_buffer_chains] > 0} {
-  estimate_parasitics -global_routing
-  repair_timing -setup -verbose
-}
 repair_timing -hold -hold_margin 0.03 -verbose
 global_route -start_incremental
 detailed_placement
