@@ -30,10 +30,12 @@ define lohr_key
 @cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
+# The second argument gives another build folder for the stage's inputs,
+# outputs, logs and reports.
 define lohr_stage
-@mkdir -p $(LOHR_BUILD)/logs $(LOHR_BUILD)/reports
-set -o pipefail; /usr/bin/time -f '$(1): %e s, %M kB' -o $(LOHR_BUILD)/logs/$(1).time \
-	$(OPENROAD) $(LOHR_FLOW)/scripts/$(1).tcl 2>&1 | tee $(LOHR_BUILD)/logs/$(1).log
+@mkdir -p $(or $(2),$(LOHR_BUILD))/logs $(or $(2),$(LOHR_BUILD))/reports
+set -o pipefail; LOHR_BUILD=$(or $(2),$(LOHR_BUILD)) /usr/bin/time -f '$(1): %e s, %M kB' -o $(or $(2),$(LOHR_BUILD))/logs/$(1).time \
+	$(OPENROAD) $(LOHR_FLOW)/scripts/$(1).tcl 2>&1 | tee $(or $(2),$(LOHR_BUILD))/logs/$(1).log
 endef
 
 lohr-key:
@@ -131,7 +133,7 @@ $(LOHR_BUILD)/7_route.odb: $(LOHR_BUILD)/keys/route
 # hold repair on the routed database, with extracted parasitics
 LOHR_ECO_HOLD_MARGIN ?= 0.08
 export LOHR_ECO_HOLD_MARGIN
-eco: $(LOHR_BUILD)/7_eco.odb
+eco: $(LOHR_BUILD)/7_eco2.odb
 
 $(LOHR_BUILD)/keys/eco: $(LOHR_BUILD)/7_route.odb $(LOHR_FLOW)/scripts/eco.tcl $(LOHR_FLOW)/scripts/eco_extract.tcl \
 		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
@@ -141,10 +143,28 @@ $(LOHR_BUILD)/7_eco.odb: $(LOHR_BUILD)/keys/eco
 	$(call lohr_stage,eco_extract)
 	$(call lohr_stage,eco)
 
+# A second round on the first one's routed result, in a folder of its own.
+# The first round's new wires raise the coupling of nets that it does not
+# touch, and in run 016 that put one 800 um net 8% over the slew limit at
+# sign-off.
+LOHR_ECO2 := $(LOHR_BUILD)/eco2
+
+$(LOHR_BUILD)/keys/eco2: $(LOHR_BUILD)/7_eco.odb $(LOHR_FLOW)/scripts/eco.tcl $(LOHR_FLOW)/scripts/eco_extract.tcl \
+		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
+	$(call lohr_key,,$(LOHR_ECO_HOLD_MARGIN))
+
+$(LOHR_BUILD)/7_eco2.odb: $(LOHR_BUILD)/keys/eco2
+	rm -rf $(LOHR_ECO2)
+	mkdir -p $(LOHR_ECO2)
+	ln -s ../7_eco.odb $(LOHR_ECO2)/7_route.odb
+	$(call lohr_stage,eco_extract,$(LOHR_ECO2))
+	$(call lohr_stage,eco,$(LOHR_ECO2))
+	cp $(LOHR_ECO2)/7_eco.odb $@
+
 # fill, final database, DEF, netlist and extracted timing
 final: $(LOHR_BUILD)/6_final.odb
 
-$(LOHR_BUILD)/keys/final: $(LOHR_BUILD)/7_eco.odb $(LOHR_FLOW)/scripts/finish.tcl \
+$(LOHR_BUILD)/keys/final: $(LOHR_BUILD)/7_eco2.odb $(LOHR_FLOW)/scripts/finish.tcl \
 		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/clock_balance.tcl \
 		$(LOHR_FLOW)/scripts/clock_report.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
 	$(call lohr_key)
