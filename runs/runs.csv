@@ -14,3 +14,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,logic_cells,no
 013_eco_signoff,cfc977d,signoff,,,-0.012,,,,61159,signoff timing layout and structure on run 012; hold -0.012 ns at fast on 3 endpoints; one clock pin at 160 ps; 2 pins 2% over the slew limit
 014_clean_rebuild,b7e974e,final,0.309,0,0.029,0,0,,61159,make signoff from an empty build at 12 threads through GDS; every stage up to the ECO equal to runs 010 and 012; ECO with raised margins (152 + 1138 buffers and 2 clock pins); 3 port nets over the antenna ratio
 015_signoff,b7e974e,signoff,0.166,,0.009,,0,1531980,61159,whole sign-off run on run 014's GDS; fails antenna (3 port nets) and the stale pending rows of slack clocks and electrical; DRC and LVS pass
+016_review_fixes,51e8f03,final,0.203,0,0.070,0,0,,61098,make signoff from an empty build with the DR-12 to DR-14 RTL; tree stage removes 33 rebuffer cells in strings (-0.303 to +0.009); ECO 141 + 915 buffers and 1 clock pin; no antenna miss
+016_review_fixes,51e8f03,signoff,0.029,,0.044,,0,1528790,61098,signoff run at the end of the same make signoff; fails electrical on one 800 um net at 2.703 ns against 2.507 (slow); DRC LVS antenna pass
