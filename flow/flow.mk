@@ -169,10 +169,11 @@ $(LOHR_BUILD)/keys/final: $(LOHR_BUILD)/7_eco2.odb $(LOHR_FLOW)/scripts/finish.t
 		$(LOHR_FLOW)/scripts/clock_report.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
 	$(call lohr_key)
 
-$(LOHR_BUILD)/6_final.odb: $(LOHR_BUILD)/keys/final
+# One grouped rule, so that make reads the new dates of all three. The DEF
+# as a target without a recipe kept its old date, and run 017 first streamed
+# the GDS of the previous database.
+$(LOHR_BUILD)/6_final.odb $(LOHR_BUILD)/6_final.def $(LOHR_BUILD)/6_final.v &: $(LOHR_BUILD)/keys/final
 	$(call lohr_stage,finish)
-
-$(LOHR_BUILD)/6_final.def $(LOHR_BUILD)/6_final.v: $(LOHR_BUILD)/6_final.odb
 
 # GDS
 # KLayout reads the LEF paths of the .lyt relative to the DEF's folder. With
