@@ -16,3 +16,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,logic_cells,no
 015_signoff,b7e974e,signoff,0.166,,0.009,,0,1531980,61159,whole sign-off run on run 014's GDS; fails antenna (3 port nets) and the stale pending rows of slack clocks and electrical; DRC and LVS pass
 016_review_fixes,51e8f03,final,0.203,0,0.070,0,0,,61098,make signoff from an empty build with the DR-12 to DR-14 RTL; tree stage removes 33 rebuffer cells in strings (-0.303 to +0.009); ECO 141 + 915 buffers and 1 clock pin; no antenna miss
 016_review_fixes,51e8f03,signoff,0.029,,0.044,,0,1528790,61098,signoff run at the end of the same make signoff; fails electrical on one 800 um net at 2.703 ns against 2.507 (slow); DRC LVS antenna pass
+017_second_eco_round,ed10c6f,signoff,0.031,,0.049,,0,1529400,61098,second ECO round on run 016's first (28 + 25 buffers; 2484 nets routed again); GDS streamed again after the grouped finish target; make signoff ends SIGNOFF PASS with 29 checks

@@ -12,43 +12,43 @@ It is one flat hard macro on IHP SG13G2, closed at 100 MHz on core_clk.
 ![Routed layout: Metal2 in blue, Metal3 in red, Metal4 in green, Metal5 in
 orange, TopMetal1 in grey, SRAMs as their abstracts](doc/images/routed.png)
 
-The picture is the final database of run 016 (`make final-picture`, drawn
+The picture is the final database of run 017 (`make final-picture`, drawn
 by `flow/scripts/final_picture.py`).
 
-The block is **not signed off**. The RTL was frozen at commit `7858d96`
-with the outline below, and changed after the freeze for three cases of the
-second review, each for a failing directed test (DR-12 to DR-14 in
-`doc/design_review.rst`). Run 016 took that RTL through `make signoff` in
-one command from an empty `build/` at commit `51e8f03`: the flow to GDS, the
-views, the project's own checks (all passed) and the whole `signoff` run,
-recorded in `runs/signoff.csv`. The run ended with SIGNOFF FAIL on one
-check, electrical, where one 800 um net is 8% over the slew limit at the
-slow corner. Every other check passed, DRC, LVS and antenna included. The
-net stands in `signoff/pending` with its figure, and the ECO stage now runs
-a second round for it (commit `4f5a216`), which has not yet been signed off.
+The block is **signed off**: the whole `signoff run signoff/lohr_ddp.toml
+--record`, run by `make signoff` at commit `ed10c6f` (run 017), ended with
+SIGNOFF PASS, 29 checks passed, and `signoff/pending` is empty. The RTL was
+frozen at commit `7858d96` with the outline below, and changed after the
+freeze for three cases of the second review, each for a failing directed
+test (DR-12 to DR-14 in `doc/design_review.rst`). Run 016 took that RTL
+through `make signoff` in one command from an empty `build/` and failed
+only on one net over the slew limit. Run 017 added a second ECO round on
+run 016's routed database and reran finish, GDS, views, the project's own
+checks and the sign-off command. The whole flow has not yet been rebuilt
+from an empty `build/` with the second round in place.
 
 ## Targets and results
 
 | target | requirement | result | from |
 | --- | --- | --- | --- |
-| window time | at most 9,000 cycles | 8,339 cycles | signoff bench `test=workload`, run 016 |
+| window time | at most 9,000 cycles | 8,339 cycles | signoff bench `test=workload`, run 017 |
 | dropped echoes at 9 kHz | 0 | 0 | same run |
-| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,098 | signoff size, run 016 |
+| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,098 | signoff size, run 017 |
 | starting utilization | 46% | 46.0% at floorplan | `scripts/check_floorplan.py`, run 016 |
 | core outline (frozen) | W = 1.3 H | 2,702.88 x 2,079.00 um (1.3001), die 2,738.40 x 2,116.80 um | floorplan and signoff goals, run 016 |
-| setup and hold, func and shift, every corner | no negative slack | met at every corner, setup +0.029 ns at slow and hold +0.044 ns at worst | signoff slack, run 016 |
-| clock-pin slew at typical | at most 150 ps | met | signoff clocks, run 016 |
-| slew and capacitance | Liberty limits | 4 pins of one net over the slew limit at slow (2.703 ns against 2.507); capacitance met | signoff electrical, run 016 |
-| port registers near the mean clock arrival | within 500 ps | met | signoff clocks, run 016 |
-| detailed routing | no violation | none | signoff routing, run 016 |
-| antennas | no violation | none | signoff antenna, run 016 |
-| static IR drop | at most 3% per rail | 0.18% on VDD, 0.20% on VSS | signoff ir, run 016 |
-| LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 016 |
-| DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules and density not run) | signoff drc, run 016 |
+| setup and hold, func and shift, every corner | no negative slack | met at every corner, setup +0.031 ns at slow and hold +0.049 ns at worst | signoff slack, run 017 |
+| clock-pin slew at typical | at most 150 ps | met | signoff clocks, run 017 |
+| slew and capacitance | Liberty limits | met (one net 8% over the slew limit in run 016, buffered by the second ECO round) | signoff electrical, run 017 |
+| port registers near the mean clock arrival | within 500 ps | met | signoff clocks, run 017 |
+| detailed routing | no violation | none | signoff routing, run 017 |
+| antennas | no violation | none | signoff antenna, run 017 |
+| static IR drop | at most 3% per rail | 0.18% on VDD, 0.20% on VSS | signoff ir, run 017 |
+| LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 017 |
+| DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules and density not run) | signoff drc, run 017 |
 | router-region track use, Metal2 to Metal5 | at most 90% | 85.2% Metal2, 76.2% Metal3, 42.6% Metal4, 32.1% Metal5 | run 016 (`flow/scripts/track_use.tcl`) |
-| line and branch coverage | 90% | 98.9% lines, 96.4% branches | signoff coverage, run 016 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, run 016 |
-| equivalence, gate-level bench | pass | pass (rtl rests 6 of 33,931 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 016 |
+| line and branch coverage | 90% | 98.9% lines, 96.4% branches | signoff coverage, run 017 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, run 017 |
+| equivalence, gate-level bench | pass | pass (rtl rests 6 of 33,931 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 017 |
 | ring protocol models | no error, under 5 minutes | both pass (164 s, 174 s) after they were cut down for the new header rules | `make model`, commit `cacd36e` |
 
 ## Status
@@ -59,20 +59,20 @@ the twelve-run testbench with the header-gap bench, the constraints for func
 and shift, and the flow from ORFS synthesis through the project's own
 floorplan, grid, scan, placement, clock tree, global route, detailed route,
 ECO and finish stages to GDS, and `make signoff` from a clean checkout to
-the sign-off command's verdict (run 016). Run records are in `runs/`.
+the sign-off command's verdict (run 016), signed off in run 017. Run
+records are in `runs/`.
 
 Open:
 
-- one net of run 016 over the slew limit at slow, listed in
-  `signoff/pending`. The ECO stage's second round buffers nets that the
-  first round's wires pushed over its margin, and its result has not yet
-  been through the sign-off command;
-- setup is met by 29 ps at the slow corner in run 016, against 166 ps in
+- the flow with the second ECO round has not been rebuilt from an empty
+  `build/` (run 017 reran only the new round and what follows it);
+- setup is met by 31 ps at the slow corner in run 017, against 166 ps in
   run 015 on the frozen RTL;
 - DRC ran without the kit's extra rule sets and without the density check,
   which the command leaves out at this size;
 - bank 1's SRAM is clocked 0.20 ns after the earliest register of its slice
-  at slow in run 016, where the tree stage aims for a lead of 0.6 ns;
+  at slow in runs 016 and 017, where the tree stage aims for a lead of
+  0.6 ns;
 - `LANES = 2` is not implemented and stops elaboration (one lane was chosen at
   the first synthesis);
 - three mutant survivors, with reasons in `doc/verification.rst`. The
