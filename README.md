@@ -70,9 +70,9 @@ Open:
   run 015 on the frozen RTL;
 - DRC ran without the kit's extra rule sets and without the density check,
   which the command leaves out at this size;
-- bank 1's SRAM is clocked 0.20 ns after the earliest register of its slice
-  at slow in runs 016 and 017, where the tree stage aims for a lead of
-  0.6 ns;
+- bank 1's SRAM is clocked 0.21 ns after the earliest register of its slice
+  at slow in run 017 (0.20 ns in run 016), where the tree stage aims for a
+  lead of 0.6 ns;
 - `LANES = 2` is not implemented and stops elaboration (one lane was chosen at
   the first synthesis);
 - three mutant survivors, with reasons in `doc/verification.rst`. The
