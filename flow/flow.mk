@@ -86,7 +86,7 @@ $(LOHR_BUILD)/3_pdn.odb: $(LOHR_BUILD)/keys/pdn
 place: $(LOHR_BUILD)/4_place.odb
 
 $(LOHR_BUILD)/keys/place: $(LOHR_BUILD)/3_pdn.odb $(LOHR_FLOW)/scripts/place.tcl \
-		$(LOHR_FLOW)/scripts/scan_stitch.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
+		$(LOHR_FLOW)/scripts/scan_stitch.tcl $(LOHR_FLOW)/scripts/parasitics.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
 	$(call lohr_key)
 
 $(LOHR_BUILD)/4_place.odb: $(LOHR_BUILD)/keys/place
@@ -103,7 +103,7 @@ cts: $(LOHR_BUILD)/5_cts.odb
 
 $(LOHR_BUILD)/keys/cts: $(LOHR_BUILD)/4_place.odb $(LOHR_FLOW)/scripts/clock_tree.tcl $(LOHR_FLOW)/scripts/cts.tcl \
 		$(LOHR_FLOW)/scripts/clock_balance.tcl $(LOHR_FLOW)/scripts/clock_report.tcl \
-		$(LOHR_FLOW)/scripts/buffer_chains.tcl $(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
+		$(LOHR_FLOW)/scripts/buffer_chains.tcl $(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/parasitics.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
 	$(call lohr_key)
 
 $(LOHR_BUILD)/5_cts.odb: $(LOHR_BUILD)/keys/cts
@@ -114,7 +114,7 @@ $(LOHR_BUILD)/5_cts.odb: $(LOHR_BUILD)/keys/cts
 groute: $(LOHR_BUILD)/6_groute.odb
 
 $(LOHR_BUILD)/keys/groute: $(LOHR_BUILD)/5_cts.odb $(LOHR_FLOW)/scripts/groute.tcl $(LOHR_FLOW)/scripts/track_use.tcl \
-		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
+		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/parasitics.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
 	$(call lohr_key,,$(LOHR_ROUTE_WNS_LIMIT))
 
 $(LOHR_BUILD)/6_groute.odb: $(LOHR_BUILD)/keys/groute
@@ -131,13 +131,14 @@ $(LOHR_BUILD)/7_route.odb: $(LOHR_BUILD)/keys/route
 	$(call lohr_stage,route)
 
 # hold repair on the routed database, with extracted parasitics
-LOHR_ECO_HOLD_MARGIN ?= 0.08
-export LOHR_ECO_HOLD_MARGIN
+LOHR_ECO_SETUP_MARGIN ?= 0.12
+LOHR_ECO_HOLD_MARGIN ?= 0.06
+export LOHR_ECO_SETUP_MARGIN LOHR_ECO_HOLD_MARGIN
 eco: $(LOHR_BUILD)/7_eco2.odb
 
 $(LOHR_BUILD)/keys/eco: $(LOHR_BUILD)/7_route.odb $(LOHR_FLOW)/scripts/eco.tcl $(LOHR_FLOW)/scripts/eco_extract.tcl \
-		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
-	$(call lohr_key,,$(LOHR_ECO_HOLD_MARGIN))
+		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/parasitics.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
+	$(call lohr_key,,$(LOHR_ECO_SETUP_MARGIN) $(LOHR_ECO_HOLD_MARGIN))
 
 $(LOHR_BUILD)/7_eco.odb: $(LOHR_BUILD)/keys/eco
 	$(call lohr_stage,eco_extract)
@@ -150,8 +151,8 @@ $(LOHR_BUILD)/7_eco.odb: $(LOHR_BUILD)/keys/eco
 LOHR_ECO2 := $(LOHR_BUILD)/eco2
 
 $(LOHR_BUILD)/keys/eco2: $(LOHR_BUILD)/7_eco.odb $(LOHR_FLOW)/scripts/eco.tcl $(LOHR_FLOW)/scripts/eco_extract.tcl \
-		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
-	$(call lohr_key,,$(LOHR_ECO_HOLD_MARGIN))
+		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/parasitics.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
+	$(call lohr_key,,$(LOHR_ECO_SETUP_MARGIN) $(LOHR_ECO_HOLD_MARGIN))
 
 $(LOHR_BUILD)/7_eco2.odb: $(LOHR_BUILD)/keys/eco2
 	rm -rf $(LOHR_ECO2)
@@ -166,7 +167,7 @@ final: $(LOHR_BUILD)/6_final.odb
 
 $(LOHR_BUILD)/keys/final: $(LOHR_BUILD)/7_eco2.odb $(LOHR_FLOW)/scripts/finish.tcl \
 		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/clock_balance.tcl \
-		$(LOHR_FLOW)/scripts/clock_report.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
+		$(LOHR_FLOW)/scripts/clock_report.tcl $(LOHR_FLOW)/scripts/parasitics.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
 	$(call lohr_key)
 
 # One grouped rule, so that make reads the new dates of all three. The DEF

@@ -1,7 +1,8 @@
 source [file dirname [info script]]/load.tcl
 read_db $::env(LOHR_BUILD)/4_place.odb
 read_sdc $::env(LOHR_SDC)
-source $platform/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
+lohr_set_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Liberty's fanout limit of 8 holds on the tree as well, so leaf clusters take

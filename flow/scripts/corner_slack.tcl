@@ -28,3 +28,18 @@ proc report_worst_paths {prefix} {
   report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > ${prefix}_hold.txt
 }
+
+# worst slack of every endpoint, for the correlation with sign-off
+proc write_endpoint_slack {file_name} {
+  set report [open $file_name w]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      foreach end [sta::find_timing_paths -path_delay $side -scenes $corner -group_path_count 10000000 \
+          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        puts $report [format "%s\t%s\t%s\t%s\t%.6f" $side $corner [$end check_role] \
+          [get_full_name [$end pin]] [expr {1e9 * [$end slack]}]]
+      }
+    }
+  }
+  close $report
+}

@@ -3,7 +3,8 @@ source [file dirname [info script]]/corner_slack.tcl
 read_db $::env(LOHR_BUILD)/7_route.odb
 set ::clock_tree_built 1
 source $::env(LOHR_SDC)
-source $platform/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
+lohr_set_rc
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -14,9 +15,7 @@ set block [ord::get_db_block]
 # The extraction is made in a session of its own, because extract_parasitics
 # rewrites the router's patches into wires that detailed_route then refuses
 # (DRT-1010, non-orthogonal wire).
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(LOHR_BUILD)/7_route.spef
-}
+lohr_read_spef $::env(LOHR_BUILD)/7_route
 report_corner_slack $reports/eco_before.txt
 report_worst_paths $reports/eco_before
 
@@ -25,14 +24,13 @@ foreach inst [$block getInsts] {
   set location([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# slew, capacitance and hold repair
+# slew, capacitance, setup and hold repair
 # The clock tree arrives earlier on routed wires than on the estimates that
-# the earlier repairs used, so hold is repaired again here. Sign-off times
-# the slow corner with 1.12 times this extraction's capacitance, which the
-# slew and capacitance margins cover, and the hold margin covers the
-# difference at its minimum-RC corner.
+# the earlier repairs used, so hold is repaired again here. The margins leave
+# room for the coupling of the new wires, which a second round then repairs.
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 30 -verbose
+repair_design -slew_margin 15 -cap_margin 15 -verbose
+repair_timing -setup -setup_margin $::env(LOHR_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(LOHR_ECO_HOLD_MARGIN) -verbose
 
 # clock pins with slow edges
@@ -82,6 +80,14 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+
+# A round with nothing to repair leaves the routed database as it is.
+if {[llength $changed] == 0} {
+  puts "eco: nothing to repair"
+  global_route -end_incremental
+  write_db $::env(LOHR_BUILD)/7_eco.odb
+  exit
 }
 
 # The detailed router misreads the stored wires of some nets to SRAM pins and

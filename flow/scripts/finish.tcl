@@ -4,7 +4,8 @@ source [file dirname [info script]]/clock_balance.tcl
 read_db $::env(LOHR_BUILD)/7_eco2.odb
 set ::clock_tree_built 1
 source $::env(LOHR_SDC)
-source $platform/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
+lohr_set_rc
 set_propagated_clock [all_clocks]
 
 set reports $::env(LOHR_BUILD)/reports
@@ -22,15 +23,10 @@ write_def $::env(LOHR_BUILD)/6_final.def
 write_verilog -remove_cells $fill $::env(LOHR_BUILD)/6_final.v
 
 # extracted timing
-# One extraction serves both corners. Sign-off scales its own by corner, so
-# these figures are a close estimate and no more.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(LOHR_BUILD)/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(LOHR_BUILD)/6_final.spef
-}
+lohr_extract $::env(LOHR_BUILD)/6_final
+lohr_read_spef $::env(LOHR_BUILD)/6_final
 report_corner_slack $reports/final_slack.txt
+write_endpoint_slack $reports/final_endpoints.tsv
 report_worst_paths $reports/final
 set clock_report_file $reports/clock_tree_final.txt
 source [file dirname [info script]]/clock_report.tcl

@@ -3,7 +3,8 @@ source [file dirname [info script]]/corner_slack.tcl
 read_db $::env(LOHR_BUILD)/5_cts.odb
 set ::clock_tree_built 1
 source $::env(LOHR_SDC)
-source $platform/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
+lohr_set_rc
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 

@@ -1,7 +1,8 @@
 source [file dirname [info script]]/load.tcl
 read_db $::env(LOHR_BUILD)/3_pdn.odb
 read_sdc $::env(LOHR_SDC)
-source $platform/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
+lohr_set_rc
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
