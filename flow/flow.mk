@@ -221,7 +221,7 @@ views: $(LOHR_VIEWS)/lohr_ddp.lef $(LOHR_VIEWS)/lohr_ddp.v $(LOHR_VIEWS)/lohr_dd
 
 # An unrouted database has no wires to extract. The old SPEF is removed first,
 # so that the rule then stops instead of keeping it.
-$(LOHR_VIEWS)/lohr_ddp.spef: $(LOHR_VIEWS_DB) $(LOHR_FLOW)/scripts/views.tcl
+$(LOHR_VIEWS)/lohr_ddp.spef: $(LOHR_VIEWS_DB) $(LOHR_FLOW)/scripts/views.tcl $(LOHR_FLOW)/scripts/abstract_outline.tcl
 	rm -f $@
 	$(call lohr_view,views,views)
 	test -s $@

@@ -3,7 +3,10 @@ set views $::env(LOHR_VIEWS)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # abstract
-write_abstract_lef -bloat_occupied_layers $views/lohr_ddp.lef
+# write_abstract_lef covers each occupied layer with one rectangle over the
+# die, so the keep-out is cut out of that cover afterwards.
+write_abstract_lef -bloat_occupied_layers $views/lohr_ddp.bloated.lef
+source [file dirname [info script]]/abstract_outline.tcl
 
 # netlist
 # Cells without a signal pin (fill) are left out. Antenna diodes stay, because
