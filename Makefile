@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/lohr_ddp.toml
 SIGNOFF_JOBS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: ci test-model cases bench function check-floorplan early signoff
+.PHONY: ci test-model cases bench function check-floorplan check-lef early signoff
 
 -include flow/flow.mk
 -include murphi/model.mk
@@ -26,6 +26,10 @@ function:
 # placed database against the floorplan and scan targets
 check-floorplan: place
 	openroad -no_init -no_splash -exit -threads 2 -python scripts/check_floorplan.py build/flow/4_place.odb
+
+# hand-off abstract against the die, the keep-out and the port table
+check-lef:
+	openroad -no_init -no_splash -exit -threads 2 -python scripts/check_lef.py $(LOHR_VIEWS)/lohr_ddp.lef $(LOHR_VIEWS_DB) doc/interface.rst
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_place.odb -j $(SIGNOFF_JOBS)
@@ -52,6 +56,7 @@ directed:
 # hand-off views, the project's own checks on the final database, then the
 # command itself
 signoff: gds views
+	$(MAKE) check-lef
 	$(MAKE) xcheck
 	$(MAKE) scan-shift SCAN_DB=build/flow/6_final.odb
 	openroad -no_init -no_splash -exit -threads 2 -python scripts/check_floorplan.py build/flow/6_final.odb
