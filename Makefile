@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/lohr_ddp.toml
 SIGNOFF_JOBS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: ci test-model cases bench function check-floorplan check-lef early signoff
+.PHONY: ci test-model cases bench function check-floorplan check-lef pin-table early signoff
 
 -include flow/flow.mk
 -include murphi/model.mk
@@ -30,6 +30,10 @@ check-floorplan: place
 # hand-off abstract against the die, the keep-out and the port table
 check-lef:
 	openroad -no_init -no_splash -exit -threads 2 -python scripts/check_lef.py $(LOHR_VIEWS)/lohr_ddp.lef $(LOHR_VIEWS_DB) doc/interface.rst
+
+# pin tables of doc/integration.rst from the abstract
+pin-table:
+	$(PYTHON) scripts/gen_pin_table.py $(LOHR_VIEWS)/lohr_ddp.lef doc/integration_pins.inc
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_place.odb -j $(SIGNOFF_JOBS)

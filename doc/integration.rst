@@ -89,12 +89,21 @@ The echo pins are on Metal3 on the west edge and the beam pins on Metal3 on
 the east edge. The AXI4-Lite, scan, clock, reset and test pins are on Metal2 on
 the south edge, in the channels between the south row of SRAMs. The block uses
 Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. TopMetal2
-is left to the chip.
+belongs to the chip over the whole block.
 
 The north-east corner of the core, 0.2 of the core width by 0.25 of the core
 height, is kept free for the chip's process and temperature monitor. The block
-places no cell, signal wire or supply strap there, so the chip may place the
-monitor and route to it on any layer inside that rectangle.
+places no cell, signal wire or supply strap there. In the abstract the corner
+is open from x = 2,179.68 um and y = 1,576.26 um up to the die's north-east
+corner, so the block's outline is an L. The obstructions on Metal1 to Metal5
+and TopMetal1 and the OVERLAP outline follow that L, and the chip may place
+the monitor in the corner and route to it there on every layer. The TopMetal1
+straps in the corner's columns stop 1.64 um below it.
+
+The pin positions below are read from the abstract. Every signal pin is 0.2 um
+wide and reaches 0.72 um into the block from the die edge.
+
+.. include:: integration_pins.inc
 
 Power
 -----
@@ -110,8 +119,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off set into ``build/views/`` from the final
-database: the LEF abstract (Metal1 to Metal5 and TopMetal1 obstructed, nothing
-on TopMetal2), the netlist without fill, the SDC of each mode as written by
+database: the LEF abstract (Metal1 to Metal5 and TopMetal1 obstructed and an
+OVERLAP outline, all in the L shape around the keep-out, nothing on
+TopMetal2), the netlist without fill, the SDC of each mode as written by
 OpenSTA (port delays as fixed values with their reference pins), one SPEF
 (the platform has one extraction rule set), and Liberty timing models at the
 slow, typical and fast corners. Each model is written in a session with only
@@ -119,6 +129,11 @@ its corner's libraries loaded, because with several corners loaded the fast
 model takes the slow clock-to-output delays, and from the functional SDC
 without driving cells, clock uncertainty and derates. VDD and VSS appear in
 the models as plain input pins and must be left unconnected in timing. The
-GDS is the finish stage's ``build/flow/6_final.gds``. No view has been handed
-over yet. The views are to be written once a final database passes
-sign-off, and ``make views`` has not yet been run on a routed database.
+GDS is the finish stage's ``build/flow/6_final.gds``. ``make check-lef``
+checks the abstract against the final database's die and keep-out and the
+port table of :doc:`interface`, and ``make signoff`` runs it after the views.
+
+No view has been handed over yet. Run 017 wrote the views from its final
+database with an abstract that covered the keep-out. The abstract with the
+open corner was then written from that database by the abstract step alone,
+so the full ``make views`` has not yet been run with it.

@@ -106,11 +106,13 @@ Other targets: `make bench` (lock, design and the twelve bench runs),
 `make cases` (regenerates `tests/cases/` from the model), `make model` (the
 Murphi models, outside CI), the flow stages `make synth floorplan pdn place
 picture cts groute route eco final gds final-picture`, `make views` (the
-hand-off set, `doc/integration.rst`), `make xcheck` and `make scan-shift`.
+hand-off set, `doc/integration.rst`), `make check-lef` (the abstract against
+the die, the port table and the keep-out), `make pin-table` (the pin tables
+of `doc/integration.rst` from the abstract), `make xcheck` and `make scan-shift`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (the flow runs
 on 12 threads, `LOHR_THREADS`; results repeat at a fixed count), writes the views, runs the project's own checks on the
-final database (four-state check after reset, scan shift through the four
+abstract and the final database (four-state check after reset, scan shift through the four
 chains, utilization, keep-out and layer checks, track use, the IR feed points
 against `signoff/lohr_ddp.power.toml`, and the clock skew and insertion
 report) and then `signoff run signoff/lohr_ddp.toml --record`, which writes
