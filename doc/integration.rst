@@ -135,5 +135,5 @@ port table of :doc:`interface`, and ``make signoff`` runs it after the views.
 
 No view has been handed over yet. Run 017 wrote the views from its final
 database with an abstract that covered the keep-out. The abstract with the
-open corner was then written from that database by the abstract step alone,
-so the full ``make views`` has not yet been run with it.
+open corner has since been written from the same database, and a full
+``make views`` has not yet been run with it.
