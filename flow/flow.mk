@@ -217,17 +217,20 @@ endef
 
 .PHONY: views
 views: $(LOHR_VIEWS)/lohr_ddp.lef $(LOHR_VIEWS)/lohr_ddp.v $(LOHR_VIEWS)/lohr_ddp.spef \
+	$(LOHR_VIEWS)/lohr_ddp_slow.spef $(LOHR_VIEWS)/lohr_ddp_fast.spef \
 	$(LOHR_VIEWS)/lohr_ddp.func.sdc $(LOHR_VIEWS)/lohr_ddp.shift.sdc \
 	$(LOHR_VIEWS)/lohr_ddp_slow.lib $(LOHR_VIEWS)/lohr_ddp_typ.lib $(LOHR_VIEWS)/lohr_ddp_fast.lib
 
 # An unrouted database has no wires to extract. The old SPEF is removed first,
 # so that the rule then stops instead of keeping it.
-$(LOHR_VIEWS)/lohr_ddp.spef: $(LOHR_VIEWS_DB) $(LOHR_FLOW)/scripts/views.tcl $(LOHR_FLOW)/scripts/abstract_outline.tcl
-	rm -f $@
+$(LOHR_VIEWS)/lohr_ddp.spef: $(LOHR_VIEWS_DB) $(LOHR_FLOW)/scripts/views.tcl $(LOHR_FLOW)/scripts/abstract_outline.tcl \
+		$(LOHR_FLOW)/scripts/parasitics.tcl
+	rm -f $@ $(LOHR_VIEWS)/lohr_ddp_slow.spef $(LOHR_VIEWS)/lohr_ddp_fast.spef
 	$(call lohr_view,views,views)
-	test -s $@
+	test -s $@ && test -s $(LOHR_VIEWS)/lohr_ddp_slow.spef && test -s $(LOHR_VIEWS)/lohr_ddp_fast.spef
 
-$(LOHR_VIEWS)/lohr_ddp.lef $(LOHR_VIEWS)/lohr_ddp.v: $(LOHR_VIEWS)/lohr_ddp.spef
+$(LOHR_VIEWS)/lohr_ddp.lef $(LOHR_VIEWS)/lohr_ddp.v $(LOHR_VIEWS)/lohr_ddp_slow.spef $(LOHR_VIEWS)/lohr_ddp_fast.spef: \
+		$(LOHR_VIEWS)/lohr_ddp.spef
 
 $(LOHR_VIEWS)/lohr_ddp.%.sdc: $(LOHR_ROOT)/constraints/%.sdc $(LOHR_SDC) $(LOHR_VIEWS)/lohr_ddp.spef \
 		$(LOHR_FLOW)/scripts/views_sdc.tcl

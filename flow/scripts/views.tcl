@@ -23,8 +23,7 @@ puts "left out of the netlist: $physical"
 write_verilog -remove_cells $physical $views/lohr_ddp.v
 
 # parasitics
-# The platform has a single set of extraction rules, so one SPEF serves every
-# corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/lohr_ddp.spef
+# lohr_ddp.spef is nominal and serves the typical corner. The slow and fast
+# files differ from it only in their capacitance unit.
+source [file dirname [info script]]/parasitics.tcl
+lohr_extract $views/lohr_ddp

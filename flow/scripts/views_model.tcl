@@ -10,7 +10,7 @@ set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32
 read_db $::env(LOHR_VIEWS_DB)
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_corner.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
-read_spef $views/lohr_ddp.spef
+read_spef $views/[dict get {slow lohr_ddp_slow.spef typ lohr_ddp.spef fast lohr_ddp_fast.spef} $corner]
 
 # The functional constraints are read without set_driving_cell, because the
 # model would count the clock port's driving cell into every arc, and without
