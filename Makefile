@@ -48,6 +48,12 @@ xcheck:
 directed:
 	tests/directed/run.sh
 
+# main testbench's workload run with its window times, on the RTL, or on a
+# flattened netlist given as WORKLOAD_NETLIST
+.PHONY: workload
+workload:
+	scripts/workload/run.sh $(WORKLOAD_NETLIST)
+
 # whole sign-off from a clean checkout, several hours: the flow to GDS, the
 # hand-off views, the project's own checks on the final database, then the
 # command itself
