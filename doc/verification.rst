@@ -5,7 +5,8 @@ The block is verified against the bit-exact model in ``model/``. The model
 generates the stimulus and the expected results of each testbench run in
 ``tests/cases/``, and the self-checking top-level testbench in ``tb/`` drives
 the RTL with them. The testbench is written from :doc:`specification` and
-:doc:`interface` alone.
+:doc:`interface` alone. The window times, dropped echoes and power of the
+``workload`` run at the 9 kHz pulse rate are reported in :doc:`workload`.
 
 Case files
 ----------
