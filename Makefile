@@ -74,5 +74,18 @@ signoff: gds views
 	openroad -no_init -no_splash -exit -python scripts/power_sources.py build/flow/6_final.odb build/power_sources.toml
 	cmp build/power_sources.toml signoff/lohr_ddp.power.toml
 	cat build/flow/reports/clock_tree_final.txt
-	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS)
+	$(MAKE) hold-report
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS); status=$$?; $(MAKE) correlation; exit $$status
+
+# flow timing at each stage against sign-off's, worst endpoints first
+.PHONY: correlation
+CORRELATION_STAGES := groute:build/flow/reports/groute_endpoints.tsv route:build/flow/reports/eco_before_endpoints.tsv \
+	eco:build/flow/eco2/reports/eco_before_endpoints.tsv final:build/flow/reports/final_endpoints.tsv
+
+correlation:
+	set -e; for stage in $(CORRELATION_STAGES); do \
+	  $(PYTHON) scripts/correlation/compare.py $${stage#*:} build/signoff/lohr_ddp/timing/func build/signoff/lohr_ddp/timing/shift \
+	    >build/flow/reports/correlation_$${stage%%:*}.txt; \
+	  echo "$${stage%%:*}"; cat build/flow/reports/correlation_$${stage%%:*}.txt; \
+	done
 

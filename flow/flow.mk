@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS := $(LOHR_BUILD)/orfs/results/ihp-sg13g2/lohr_ddp/base
 OPENROAD := openroad -no_init -exit -threads $(LOHR_THREADS)
 
-.PHONY: synth floorplan pdn place picture cts groute route eco final gds final-picture lohr-key
+.PHONY: synth floorplan pdn place picture cts groute route eco final gds final-picture hold-report lohr-key
 
 # A stage reruns when the content of its inputs changes. Its key holds the
 # hashes of those inputs (more files as the first argument, settings as the
@@ -239,3 +239,12 @@ $(LOHR_VIEWS)/lohr_ddp.%.sdc: $(LOHR_ROOT)/constraints/%.sdc $(LOHR_SDC) $(LOHR_
 # Each corner's model is written in a session of its own.
 $(LOHR_VIEWS)/lohr_ddp_%.lib: $(LOHR_VIEWS)/lohr_ddp.func.sdc $(LOHR_FLOW)/scripts/views_model.tcl
 	$(call lohr_view,views_model,model_$*,LOHR_VIEWS_CORNER=$*)
+
+# hold buffers of the final database by endpoint group and by the stage that
+# added them
+hold-report: $(LOHR_BUILD)/reports/hold_buffers.txt
+
+$(LOHR_BUILD)/reports/hold_buffers.txt: $(LOHR_BUILD)/6_final.odb $(LOHR_FLOW)/scripts/hold_buffers.tcl
+	LOHR_HOLD_DB=$(LOHR_BUILD)/6_final.odb LOHR_HOLD_SPEF=$(LOHR_BUILD)/6_final LOHR_HOLD_REPORT=$@ \
+		LOHR_HOLD_STAGES="tree $(LOHR_BUILD)/5_cts.odb groute $(LOHR_BUILD)/6_groute.odb eco $(LOHR_BUILD)/7_eco.odb" \
+		LOHR_HOLD_LAST=eco2 $(OPENROAD) $(LOHR_FLOW)/scripts/hold_buffers.tcl >$(LOHR_BUILD)/logs/hold_buffers.log 2>&1

@@ -4,7 +4,8 @@ source [file dirname [info script]]/clock_balance.tcl
 source [file dirname [info script]]/buffer_chains.tcl
 read_db $::env(LOHR_BUILD)/5_1_clock_tree.odb
 read_sdc $::env(LOHR_SDC)
-source $platform/setRC.tcl
+source [file dirname [info script]]/parasitics.tcl
+lohr_set_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -42,11 +43,13 @@ foreach pin $core_sinks {
 }
 delay_clock_net core_clk_regs $free_sinks [mean [arrivals $gated_sinks slow]]
 
-# The tree builder ends each SRAM's branch in a chain of delay buffers that
-# serves that SRAM alone. The SRAM takes its clock from further up that chain,
-# so that it leads the registers of its bank slice by sram_lead at the slow
-# corner. The read path gains the lead and the SRAM's long input hold needs
-# fewer buffers. The skipped buffers are removed.
+# The SRAM takes its clock from the point of its own branch, up to the root,
+# that leads the registers of its bank slice by sram_lead at the slow corner.
+# The read path gains the lead and the SRAM's long input hold needs fewer
+# buffers. The tree builder ends each SRAM's branch in a chain of delay
+# buffers that serves that SRAM alone, and that chain is too short for the
+# lead in most banks, so the tap may move on into the branch that the SRAM
+# shares. Buffers left without a load are removed.
 set sram_lead 0.6
 set register_pins [all_registers -clock_pins]
 foreach inst [$block getInsts] {
@@ -61,37 +64,55 @@ foreach inst [$block getInsts] {
       lappend slice_pins $pin
     }
   }
-  set latest [expr {[tcl::mathfunc::min {*}[arrivals $slice_pins slow]] - $sram_lead}]
+  set earliest [tcl::mathfunc::min {*}[arrivals $slice_pins slow]]
   set clock_pin [$inst findITerm A_CLK]
+  set sram_pin [get_pins [$inst getName]/A_CLK]
   set old [$clock_pin getNet]
+
+  # nets up the branch, with the arrival that each offers
+  set candidates {}
   set net $old
-  if {[clock_arrival [get_pins [$inst getName]/A_CLK] slow] > $latest} {
-    while {1} {
-      set source [driver $net]
-      if {$source eq "NULL" || ![is_buffer [$source getInst]]} {
-        break
+  while {1} {
+    set source [driver $net]
+    if {$source eq "NULL" || ![is_buffer [$source getInst]]} {
+      break
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+    lappend candidates [list $net [clock_arrival [get_pins [[$source getInst] getName]/A] slow]]
+  }
+
+  # The wire from a tap far up the branch adds delay, so each tap is timed
+  # once connected, from the first that offers the lead to a few beyond it.
+  set best $old
+  set best_lead [expr {$earliest - [clock_arrival $sram_pin slow]}]
+  set first [lsearch -exact -index 1 -real -sorted -decreasing -bisect $candidates [expr {$earliest - $sram_lead}]]
+  set first [expr {max(0, min($first + 1, [llength $candidates] - 1))}]
+  if {$best_lead < $sram_lead} {
+    foreach candidate [lrange $candidates $first [expr {$first + 4}]] {
+      set net [lindex $candidate 0]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      set lead [expr {$earliest - [arrivals $sram_pin slow]}]
+      if {$lead > $best_lead} {
+        set best $net
+        set best_lead $lead
       }
-      set above [[[$source getInst] findITerm A] getNet]
-      if {[llength [$above getITerms]] != 2} {
-        break
-      }
-      set net $above
-      if {[clock_arrival [get_pins [[$source getInst] getName]/A] slow] <= $latest} {
+      if {$lead >= $sram_lead} {
         break
       }
     }
   }
-  if {$net ne $old} {
-    $clock_pin disconnect
-    $clock_pin connect $net
-    while {$old ne $net} {
-      set buffer [[driver $old] getInst]
-      set next [[$buffer findITerm A] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $old
-      set old $next
-    }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  while {$old ne $best && [llength [$old getITerms]] == 1} {
+    set buffer [[driver $old] getInst]
+    set next [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    set old $next
   }
+  puts [format "%s: clock %.3f ns ahead of its slice at slow" [$inst getName] $best_lead]
 }
 estimate_parasitics -placement
 
@@ -118,7 +139,7 @@ report_corner_slack $reports/cts_before_repair.txt
 # the SRAM pin edges moves cells far enough to undo part of the repair, so it
 # is run twice.
 for {set round 0} {$round < 2} {incr round} {
-  repair_timing -setup -verbose
+  repair_timing -setup -setup_margin 0.1 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
   detailed_placement
   estimate_parasitics -placement

@@ -18,6 +18,7 @@ set block [ord::get_db_block]
 lohr_read_spef $::env(LOHR_BUILD)/7_route
 report_corner_slack $reports/eco_before.txt
 report_worst_paths $reports/eco_before
+write_endpoint_slack $reports/eco_before_endpoints.tsv
 
 # placement before the repair
 foreach inst [$block getInsts] {

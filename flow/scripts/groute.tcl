@@ -49,6 +49,7 @@ global_connect
 estimate_parasitics -global_routing
 report_corner_slack $reports/groute_slack.txt
 report_worst_paths $reports/groute
+write_endpoint_slack $reports/groute_endpoints.tsv
 report_design_area
 
 # Detailed routing starts only from a database that is close to meeting

@@ -22,9 +22,9 @@ def read_flow(path):
     return slack
 
 
-def read_signoff(folder):
+def read_signoff(folders):
     slack = {}
-    for corner, name in CORNERS.items():
+    for folder, (corner, name) in ((folder, item) for folder in folders for item in CORNERS.items()):
         path = folder / name / "sta.tsv"
         if not path.exists():
             sys.exit(f"{path}: missing")
@@ -47,7 +47,8 @@ def read_signoff(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("flow", type=pathlib.Path, help="endpoint slack written by the flow")
-    parser.add_argument("signoff", type=pathlib.Path, help="sign-off timing folder of one mode")
+    parser.add_argument("signoff", type=pathlib.Path, nargs="+",
+                        help="sign-off timing folder of each mode, the worst of them counts")
     parser.add_argument("--count", type=int, default=200)
     parser.add_argument("--tolerance", type=float, default=0.020, help="ns")
     parser.add_argument("--worst", type=int, default=5)
