@@ -7,8 +7,12 @@ read_sdc $::env(LOHR_SDC)
 source [file dirname [info script]]/parasitics.tcl
 lohr_set_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-estimate_parasitics -placement
+# The estimate leaves out nets of ideal clocks, so the clocks are propagated
+# first. Before, the tree's arrivals here lacked their wires, some 1.3 ns at
+# the slow corner, and both the register branch and the SRAM leads were set
+# against those.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_worst_slack -max
 
 set block [ord::get_db_block]
