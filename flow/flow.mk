@@ -239,3 +239,22 @@ $(LOHR_VIEWS)/lohr_ddp.%.sdc: $(LOHR_ROOT)/constraints/%.sdc $(LOHR_SDC) $(LOHR_
 # Each corner's model is written in a session of its own.
 $(LOHR_VIEWS)/lohr_ddp_%.lib: $(LOHR_VIEWS)/lohr_ddp.func.sdc $(LOHR_FLOW)/scripts/views_model.tcl
 	$(call lohr_view,views_model,model_$*,LOHR_VIEWS_CORNER=$*)
+
+# timing models against the flat timing of their database, one corner a
+# session on each side
+LOHR_LIBERTY_MODELS ?= $(LOHR_VIEWS)
+LOHR_LIBERTY_TOLERANCE ?= 0.005
+
+.PHONY: check-liberty
+check-liberty:
+	rm -rf $(LOHR_VIEWS)/check
+	@mkdir -p $(LOHR_VIEWS)/logs
+	set -eo pipefail; for corner in slow typ fast; do \
+		LOHR_VIEWS_CORNER=$$corner openroad -no_init -exit -threads 2 $(LOHR_FLOW)/scripts/liberty_flat.tcl \
+			2>&1 | tee $(LOHR_VIEWS)/logs/liberty_flat_$$corner.log; \
+		LOHR_VIEWS_CORNER=$$corner LOHR_CHECK_MODEL=$(LOHR_LIBERTY_MODELS)/lohr_ddp_$$corner.lib \
+			sta -no_init -no_splash -exit -threads 2 $(LOHR_FLOW)/scripts/liberty_model.tcl \
+			2>&1 | tee $(LOHR_VIEWS)/logs/liberty_model_$$corner.log; \
+	done
+	$(or $(PYTHON),python3) $(LOHR_ROOT)/scripts/check_liberty.py $(LOHR_VIEWS)/check --models $(LOHR_LIBERTY_MODELS) \
+		--sdc $(LOHR_VIEWS)/lohr_ddp.func.sdc --tolerance $(LOHR_LIBERTY_TOLERANCE) --out $(LOHR_VIEWS)/liberty_check.txt
