@@ -61,6 +61,7 @@ directed:
 # command itself
 signoff: gds views
 	$(MAKE) check-lef
+	$(MAKE) check-liberty
 	$(MAKE) xcheck
 	$(MAKE) scan-shift SCAN_DB=build/flow/6_final.odb
 	openroad -no_init -no_splash -exit -threads 2 -python scripts/check_floorplan.py build/flow/6_final.odb
