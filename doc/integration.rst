@@ -127,11 +127,28 @@ OpenSTA (port delays as fixed values with their reference pins), one SPEF
 slow, typical and fast corners. Each model is written in a session with only
 its corner's libraries loaded, because with several corners loaded the fast
 model takes the slow clock-to-output delays, and from the functional SDC
-without driving cells, clock uncertainty and derates. VDD and VSS appear in
-the models as plain input pins and must be left unconnected in timing. The
+without clock uncertainty. Every input pin is characterized with the slew of
+an sg13g2_buf_4 driver but without its delay, which the chip counts at the
+pin. The block's derates are added to every input's setup and hold arcs,
+because the chip's cell and net derates never reach those arcs, while the
+clock-to-output arcs stay nominal for the chip to derate. VDD and VSS appear
+in the models as plain input pins and must be left unconnected in timing. The
 GDS is the finish stage's ``build/flow/6_final.gds``. ``make check-lef``
 checks the abstract against the final database's die and keep-out and the
 port table of :doc:`interface`, and ``make signoff`` runs it after the views.
+
+The port delays of the SDC refer to register clock pins inside the block,
+which a chip timed with the model cannot see. ``make check-liberty`` puts each
+model in a wrapper, offsets every port delay by the clock arrival that the
+flat timing takes at its reference pin, and compares the setup and hold slack
+of every input and the arrival and slack of every output with the flat timing
+of the same database at that corner, within 25 ps. The setup slack of the
+resets is not compared, because their budget is a maximum delay without clock
+latency. Each model has one clock-to-output arc per clock edge, written from
+the latest arrival, so its earliest clock-to-output is up to 0.11 ns late at
+the slow corner and 0.07 ns at the fast one. A hold check at the chip's
+receiving registers is optimistic by that much, and the check fails on it.
+The setup arcs of the resets carry no derate.
 
 No view has been handed over yet. Run 017 wrote the views from its final
 database with an abstract that covered the keep-out. The abstract with the

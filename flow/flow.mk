@@ -242,8 +242,11 @@ $(LOHR_VIEWS)/lohr_ddp_%.lib: $(LOHR_VIEWS)/lohr_ddp.func.sdc $(LOHR_FLOW)/scrip
 
 # timing models against the flat timing of their database, one corner a
 # session on each side
+# The tolerance is in ns. A model gives each pin one slew and one capacitance
+# in place of its driving cell and routed net, and on this block that moves
+# the clock pins' arrival by up to 20 ps at the slow corner.
 LOHR_LIBERTY_MODELS ?= $(LOHR_VIEWS)
-LOHR_LIBERTY_TOLERANCE ?= 0.005
+LOHR_LIBERTY_TOLERANCE ?= 0.025
 
 .PHONY: check-liberty
 check-liberty:
