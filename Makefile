@@ -66,16 +66,33 @@ workload:
 # hand-off views, the project's own checks on the final database, then the
 # command itself
 signoff: gds views
-	$(MAKE) check-lef
-	$(MAKE) xcheck
+	@failed=""; \
+	for check in check-lef check-liberty xcheck scan-shift-final check-floorplan-final track-use power-sources \
+	    clock-report hold-report; do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	$(MAKE) correlation || failed="$$failed correlation"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# own checks on the final database
+.PHONY: scan-shift-final check-floorplan-final track-use power-sources clock-report
+scan-shift-final:
 	$(MAKE) scan-shift SCAN_DB=build/flow/6_final.odb
+
+check-floorplan-final:
 	openroad -no_init -no_splash -exit -threads 2 -python scripts/check_floorplan.py build/flow/6_final.odb
+
+track-use:
+	cat build/flow/reports/track_use.txt
 	grep -q ': met' build/flow/reports/track_use.txt
+
+power-sources:
 	openroad -no_init -no_splash -exit -python scripts/power_sources.py build/flow/6_final.odb build/power_sources.toml
 	cmp build/power_sources.toml signoff/lohr_ddp.power.toml
+
+clock-report:
 	cat build/flow/reports/clock_tree_final.txt
-	$(MAKE) hold-report
-	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS); status=$$?; $(MAKE) correlation; exit $$status
 
 # flow timing at each stage against sign-off's, worst endpoints first
 .PHONY: correlation

@@ -248,3 +248,25 @@ $(LOHR_BUILD)/reports/hold_buffers.txt: $(LOHR_BUILD)/6_final.odb $(LOHR_FLOW)/s
 	LOHR_HOLD_DB=$(LOHR_BUILD)/6_final.odb LOHR_HOLD_SPEF=$(LOHR_BUILD)/6_final LOHR_HOLD_REPORT=$@ \
 		LOHR_HOLD_STAGES="tree $(LOHR_BUILD)/5_cts.odb groute $(LOHR_BUILD)/6_groute.odb eco $(LOHR_BUILD)/7_eco.odb" \
 		LOHR_HOLD_LAST=eco2 $(OPENROAD) $(LOHR_FLOW)/scripts/hold_buffers.tcl >$(LOHR_BUILD)/logs/hold_buffers.log 2>&1
+
+# timing models against the flat timing of their database, one corner a
+# session on each side
+# The tolerance is in ns. A model gives each pin one slew and one capacitance
+# in place of its driving cell and routed net, and on this block that moves
+# the clock pins' arrival by up to 20 ps at the slow corner.
+LOHR_LIBERTY_MODELS ?= $(LOHR_VIEWS)
+LOHR_LIBERTY_TOLERANCE ?= 0.025
+
+.PHONY: check-liberty
+check-liberty:
+	rm -rf $(LOHR_VIEWS)/check
+	@mkdir -p $(LOHR_VIEWS)/logs
+	set -eo pipefail; for corner in slow typ fast; do \
+		LOHR_VIEWS_CORNER=$$corner openroad -no_init -exit -threads 2 $(LOHR_FLOW)/scripts/liberty_flat.tcl \
+			2>&1 | tee $(LOHR_VIEWS)/logs/liberty_flat_$$corner.log; \
+		LOHR_VIEWS_CORNER=$$corner LOHR_CHECK_MODEL=$(LOHR_LIBERTY_MODELS)/lohr_ddp_$$corner.lib \
+			sta -no_init -no_splash -exit -threads 2 $(LOHR_FLOW)/scripts/liberty_model.tcl \
+			2>&1 | tee $(LOHR_VIEWS)/logs/liberty_model_$$corner.log; \
+	done
+	$(or $(PYTHON),python3) $(LOHR_ROOT)/scripts/check_liberty.py $(LOHR_VIEWS)/check --models $(LOHR_LIBERTY_MODELS) \
+		--sdc $(LOHR_VIEWS)/lohr_ddp.func.sdc --tolerance $(LOHR_LIBERTY_TOLERANCE) --out $(LOHR_VIEWS)/liberty_check.txt
