@@ -30,7 +30,7 @@ files and the model are the same at both commits.
      - ``make workload`` at commit a77848d
      - RTL
    * - netlist run
-     - ``make workload WORKLOAD_NETLIST=/var/cache/lohr_ddp/signoff_017/gatesim/final/flat.sv``
+     - ``make workload WORKLOAD_NETLIST=build/signoff/lohr_ddp/gatesim/final/flat.sv``
        at commit a77848d
      - the final netlist of run 017, as the sign-off command flattened it
 
@@ -238,7 +238,7 @@ The sign-off gate-level bench covers the workload run. In run 017 it ran
 ``test=workload`` on the synthesized netlist (``build/flow/1_synth.v``) and
 on the final netlist, each from three random starts and from all ones, and
 all eight runs passed with WINDOW_CYCLES_MAX 8,339, 16 windows and no
-dropped echo (``signoff_017/gatesim``). The netlist run repeated the
+dropped echo (``build/signoff/lohr_ddp/gatesim``). The netlist run repeated the
 workload on run 017's final netlist from one random start and printed every
 window. Its table equals the RTL run's in every figure.
 
@@ -253,7 +253,7 @@ The sign-off power check of run 017 takes its activity from
 ``test=workload`` on the final netlist, over the whole run (2,074,887 ns),
 and annotated all 270,559 pins. It computes the power at the typical
 corner (typ_1p20V_25C, 1.20 V, 25 C) in mode func, with the typical
-parasitics of the final database (``signoff_017/power``).
+parasitics of the final database (``build/signoff/lohr_ddp/power``).
 
 .. list-table:: Power at the workload's activity (run 017, typ_1p20V_25C)
    :header-rows: 1
@@ -298,7 +298,7 @@ runs in ``build/workload/netlist`` from a random start (216 s to build,
 it does not end with BENCH PASS, holds an error, lacks a window line, or
 when its figures disagree with one another. Run 017's figures are in
 ``runs/signoff.csv`` and in its sign-off report
-(``/var/cache/lohr_ddp/signoff_017/report.json``).
+(``build/signoff/lohr_ddp/report.json``).
 
 Open points
 -----------

@@ -76,7 +76,8 @@ proc tree_sinks {net} {
 }
 
 # Delay cells go in after the driver of a clock net, one at a time, until the
-# mean arrival at pins reaches target at the slow corner.
+# mean arrival at pins reaches target at the slow corner. A cell that leaves
+# the mean further from the target than before is taken out again.
 proc delay_clock_net {net_name pins target} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -88,19 +89,36 @@ proc delay_clock_net {net_name pins target} {
     }
   }
   set gap [expr {$target - [mean [arrivals $pins slow]]}]
-  set stage 0.0
   set count 0
-  while {$gap > $stage / 2} {
+  while {$gap > 0} {
+    set name ${net_name}_delay_$count
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net_name -location $location \
-      -buffer_name ${net_name}_delay_$count -net_name ${net_name}_delay
-    incr count
+      -buffer_name $name -net_name ${net_name}_delay
     estimate_parasitics -placement
     set last $gap
     set gap [expr {$target - [mean [arrivals $pins slow]]}]
-    set stage [expr {$last - $gap}]
-    if {$stage <= 0} {
+    if {$last - $gap <= 0} {
       error "a delay cell on $net_name did not delay the clock"
     }
+    if {abs($gap) >= abs($last)} {
+      set buffer [$block findInst $name]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm X] getNet]
+      odb::dbInst_destroy $buffer
+      foreach iterm [$output getITerms] {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      foreach bterm [$output getBTerms] {
+        $bterm disconnect
+        $bterm connect $input
+      }
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      set gap $last
+      break
+    }
+    incr count
   }
   puts [format "%s: %d delay cells, %.3f ns from the target at slow" $net_name $count $gap]
 }
