@@ -558,6 +558,52 @@ test enable) by pipeline valid, by write enable for the FFT delay lines, the
 reorder buffer and the register file, and by unit activity. Registers narrower
 than eight bits and control state stay on the free-running clock.
 
+SRAM clock
+----------
+
+Each SRAM is clocked ahead of the registers of its bank slice. The lead is
+set at the slow corner and scales with the tree's delay, to about 0.46 of it
+at the fast corner. Its lower bound is the SRAM's input hold. The slice
+registers drive the data, mask and address pins from the next rows, so the
+shortest path into a pin is the register's clock-to-output, and no hold
+buffer is needed when
+
+    lead >= t_hold(SRAM) + 0.05 ns uncertainty - t_cq(register)
+
+.. list-table:: Lead needed for each pin group, ns
+   :header-rows: 1
+
+   * - pins
+     - hold, slow
+     - hold, fast
+     - lead at slow
+     - lead at fast
+   * - A_DIN, A_BM
+     - 1.05
+     - 0.41
+     - 0.79
+     - 0.33
+   * - A_ADDR
+     - 0.85
+     - 0.34
+     - 0.59
+     - 0.26
+   * - A_MEN, A_WEN, A_REN
+     - 0.41
+     - 0.19
+     - 0.15
+     - 0.11
+
+The holds are the Liberty figures at the sharpest slews, and the clock-to-output
+of sg13g2_sdfrbpq_1 is 0.31 ns at slow and 0.13 ns at fast. The data pins
+therefore set the aim: 0.85 ns at slow, which leaves 0.06 ns for the routed
+ECO's hold margin and gives 0.39 ns at fast. The lead has no close upper
+bound. It adds to the read path, which has 2.1 ns for wire and logic after
+the SRAM's 7.27 ns clock-to-output at slow, and it takes from the write side,
+whose setup is at most 0.85 ns (A_MEN) against more than 8 ns of period. Read
+data is safe for hold at the capturing registers while the lead stays below
+the SRAM's 2.67 ns clock-to-output at fast.
+
 Floorplan
 ---------
 

@@ -91,9 +91,8 @@ proc delay_clock_net {net_name pins target} {
   set gap [expr {$target - [mean [arrivals $pins slow]]}]
   set count 0
   while {$gap > 0} {
-    set name ${net_name}_delay_$count
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net_name -location $location \
-      -buffer_name $name -net_name ${net_name}_delay
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net_name \
+      -location $location -buffer_name ${net_name}_delay_$count -net_name ${net_name}_delay]]
     estimate_parasitics -placement
     set last $gap
     set gap [expr {$target - [mean [arrivals $pins slow]]}]
@@ -101,7 +100,6 @@ proc delay_clock_net {net_name pins target} {
       error "a delay cell on $net_name did not delay the clock"
     }
     if {abs($gap) >= abs($last)} {
-      set buffer [$block findInst $name]
       set input [[$buffer findITerm A] getNet]
       set output [[$buffer findITerm X] getNet]
       odb::dbInst_destroy $buffer
