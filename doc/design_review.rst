@@ -182,3 +182,41 @@ Three held there. DR-12 and DR-13 are fixed in ``ring_ctrl`` and DR-14 in
      - already handled. Entry empties the pending-window queue, and ring idle
        waits for the echo demultiplexer to finish the echo.
      - ``test_open_windows`` and ``test_paused_echo`` pass
+   * - DR-16
+     - The flow's routed timing did not predict sign-off. On run 017's final
+       database the finish stage read +0.203 ns of setup at slow and
+       sign-off +0.031 ns. The worst 200 setup endpoints at slow differed by
+       up to 0.561 ns.
+     - serious
+     - fixed. The platform's ``setRC.tcl`` left a tenth of the kit's cut
+       resistance in the database, and the flow did not scale capacitance
+       by corner as sign-off does. ``flow/scripts/parasitics.tcl`` now
+       gives every stage from placement on the same parasitics as sign-off,
+       and the ECO repairs setup as well as hold on them.
+     - run 018: the worst 200 endpoints of each check and corner agree
+       within 36 ps (199 of 200 within 20 ps). Each later run records
+       ``make correlation``.
+   * - DR-17
+     - Setup at slow was met by 31 ps in run 017, on ``frontier_slot[0]``
+       to ``slot_state[87]`` in ``ring_ctrl``. Half of the path's 8.7 ns
+       was spent in two fanout trees of sg13g2_buf_1 (1.5 ns and 1.4 ns),
+       which no repair upsized because the flow read 0.46 ns of slack there.
+     - moderate
+     - fixed in the flow. The tree stage repairs setup with a 0.1 ns margin
+       and the ECO with 0.12 ns, on the parasitics of DR-16.
+     - run 020 (``make signoff`` from an empty build)
+   * - DR-18
+     - About 3,400 hold buffers, 5% of the logic. The largest group is scan
+       data (1,513 in run 017). Most of those hops are not skewed on the
+       routed database, but the tree stage added the buffers on its
+       estimated arrivals and nothing takes them out later. The tree stage
+       also estimated parasitics before it propagated the clocks, which
+       leaves out the clock wires, and set the register branch and the SRAM
+       taps on those arrivals, so no bank kept the planned lead and the SRAM
+       input groups took 778 buffers.
+     - moderate
+     - fixed. The tree stage propagates the clocks before it estimates,
+       and each SRAM takes its clock from the point of its branch that
+       gives the lead, derived in the specification (0.85 ns at slow).
+     - runs 018 and 019 (groups and leads at the tree stage), run 020
+       (``make hold-report`` on the final database)
