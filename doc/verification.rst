@@ -429,3 +429,57 @@ catch.
        ``workload`` stream and took 48 s. ``long_gap`` already idles
        through a header gap, so it needs only about 1.34 million cycles more
        to reach cycle 2^22, and its third window spans it.
+
+Release bars
+------------
+
+``signoff run signoff/lohr_ddp.toml --release`` counts only the main
+testbench toward coverage and mutants, and leaves out the two extra benches.
+A release cannot be narrowed with ``--only``, so the whole command was run
+with ``-j 4`` in a build folder that held no layout. Every check that reads
+the synthesized or final netlist failed there for want of its file, and the
+function checks gave the figures below. The draw of mutants is the same as
+in ``make function``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release bar
+     - main testbench, commit bfc8c64
+     - with the register checks below
+   * - lines covered
+     - 90%
+     - 98.9% (1,032 of 1,044)
+     - 98.9% (1,032 of 1,044)
+   * - branches covered
+     - 90%
+     - 96.4% (434 of 450)
+     - 98.2% (442 of 450)
+   * - mutants caught, all modules
+     - 26 of 30
+     - 28 of 30
+     - 28 of 30
+   * - mutants caught, control logic
+     - 14 of 20
+     - 17 of 20
+     - 17 of 20
+
+The ``registers`` run now also checks the byte enables of RING_ADDR,
+RING_WDATA_LO and RING_WDATA_HI, reads and writes at twelve addresses off a
+word boundary, each next to a different kind of register (SLVERR, read data
+zero, no register changed), and responses that the master holds for three
+cycles with bready or rready low. A held response must keep its valid, data
+and response code until it is taken. These checks closed the eight branches
+of ``csr`` that no run reached before. A scratch copy of ``rtl/csr.sv`` with
+three faults planted (bready ignored in WRITE_RESPONSE, the read address
+decoded without its two low bits, and byte 1 of RING_ADDR written without its
+strobe) failed the run on each of them.
+
+Without the extra benches, mutants 3 (``gap_expired`` compare inverted) and
+109 (bit 22 of the cycle counter stuck at 1) survive besides 13, 96 and 98.
+Each needs a run of 2.8 to 4.2 million core cycles, 18 to 28 s alone and up
+to 48 s in the mutant build, and the main testbench's twelve runs must stay
+under 40 s together (19 s in this run). The other eight uncovered branches
+are the default arms of two case statements, test_mode in ``reset_sync``,
+and three in ``ring_ctrl`` that need a full request queue or a stale frontier.
