@@ -481,5 +481,7 @@ Without the extra benches, mutants 3 (``gap_expired`` compare inverted) and
 Each needs a run of 2.8 to 4.2 million core cycles, 18 to 28 s alone and up
 to 48 s in the mutant build, and the main testbench's twelve runs must stay
 under 40 s together (19 s in this run). The other eight uncovered branches
-are the default arms of two case statements, test_mode in ``reset_sync``,
-and three in ``ring_ctrl`` that need a full request queue or a stale frontier.
+are the default arms of three case statements, the test_mode arm of both
+outputs of ``reset_sync``, and three in ``ring_ctrl`` (lines 126, 207 and
+307: the resident-run limit, the wrap of the window queue's read pointer and
+the move of a stale frontier).
