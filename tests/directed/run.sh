@@ -34,9 +34,18 @@ verilator --binary --timing -j 2 --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno
   tb/axil_master.sv tests/directed/directed_tb.sv > $OUT/build.log 2>&1 \
   || { grep -m5 "%Error" $OUT/build.log; echo "build FAIL"; exit 1; }
 
+# the two gap cases take most of the time, so the cases run side by side
+PARALLEL=${DIRECTED_JOBS:-4}
+for name in $CASES; do
+  while [ $(jobs -rp | wc -l) -ge $PARALLEL ]; do
+    wait -n
+  done
+  $OBJ/directed +case=$name +verilator+seed+1 > $LOGS/$name.log 2>&1 &
+done
+wait
+
 failed=0
 for name in $CASES; do
-  $OBJ/directed +case=$name +verilator+seed+1 > $LOGS/$name.log 2>&1
   if grep -q "^CASE $name PASS" $LOGS/$name.log; then
     echo "$name PASS"
   else
