@@ -8,7 +8,7 @@ here=$root/scripts/scan_shift
 input=$(realpath "${1:-$root/build/flow/4_place.odb}")
 report=${SCAN_REPORT:-$root/build/flow/reports/scan_chains.txt}
 work=${SCAN_WORK:-$root/build/checks/scan_shift}
-threads=4
+threads=${SCAN_THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 for tool in openroad yosys verilator; do
