@@ -13,7 +13,10 @@ LOHR_ROUTE_WNS_LIMIT ?= -0.3
 export LOHR_ROUTE_WNS_LIMIT
 export FLOW_HOME ?= /opt/orfs/flow
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# ORFS runs serially even under make -j. Its rule for 1_2_yosys.v and
+# 1_2_yosys.sdc names two targets without grouping them, and under make -j 2
+# it ran the whole synthesis twice, once for each.
+ORFS := $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LOHR_FLOW)/config.mk WORK_HOME=$(LOHR_BUILD)/orfs NUM_CORES=$(LOHR_THREADS)
 ORFS_RESULTS := $(LOHR_BUILD)/orfs/results/ihp-sg13g2/lohr_ddp/base
 OPENROAD := openroad -no_init -exit -threads $(LOHR_THREADS)
