@@ -30,7 +30,9 @@ check-floorplan: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_place.odb -j $(SIGNOFF_JOBS)
 
-ci: test-model xcheck directed function check-floorplan scan-shift early
+# synthesis and placement take longest, so under make -j the other steps
+# run beside them
+ci: check-floorplan scan-shift early test-model xcheck directed function
 
 # scan shift through the stitched chains, and unknowns after reset
 SCAN_DB ?= build/flow/4_place.odb

@@ -91,7 +91,9 @@ Verilator 5, Icarus Verilog, KLayout with its Python module, Python 3 with
 pytest, and rumur for `make model` (`apt-get install rumur`). The IHP SG13G2
 PDK is read from `$PDK_ROOT`.
 
-The test command, which CI runs through `.ci/run`:
+The test command, which CI runs through `.ci/run` as `make -j 6
+--output-sync=target ci SIGNOFF_JOBS=10`, so that its steps run side by
+side:
 
     make ci
 
@@ -118,6 +120,42 @@ report) and then `signoff run signoff/lohr_ddp.toml --record`, which writes
 
 `build/` holds every result and is not committed; every stage reruns when the
 content of its inputs changes.
+
+## CI time
+
+The last CI run of the serial `make ci` took 1,336 s, against an aim of 20
+minutes. `.ci/run` now starts the steps side by side. Synthesis and
+placement are the longest chain, and the function checks run beside
+synthesis, which uses one core (Yosys spends most of it in ABC).
+
+Each step below was timed alone on the developers' machine, with at most 4
+threads or jobs, while other layout runs at 12 threads shared it. CI's
+machine has the same 15 cores and runs nothing else.
+
+| step | threads or jobs here | in CI | time here (s) |
+| --- | --- | --- | --- |
+| test-model | 1 | 1 | 3 |
+| xcheck | 1 | 1 | 1 |
+| directed, build | 2 | 2 | 42 |
+| directed, seven cases | 1 each | 4 side by side | 71 in series, 48 to 58 side by side |
+| function | 4 | 10 | 890 |
+| synth | 1 | 1 | 395 (517 in run 016) |
+| floorplan and pdn | 4 | 12 | 12 |
+| place | 4 | 12 | 289 (333 at 12 threads in run 016) |
+| check-floorplan | 2 | 2 | 5 |
+| scan-shift | 4 | 4 | 79 |
+| early | 4 | 10 | 87 |
+
+In series the steps add up to 1,875 s here. Side by side, the longest chain
+is synthesis, floorplan, grid, placement and early, 783 s at these counts,
+so CI should end in about 13 to 14 minutes if the function checks, at 10
+jobs, finish within it. That has not yet been measured on CI's machine.
+
+The one end-to-end run here, `make -j 2 --output-sync=target ci` with 2 jobs
+or threads for every step (`SIGNOFF_JOBS`, `LOHR_THREADS`, `SCAN_THREADS`,
+`DIRECTED_JOBS`), passed every step in 1,639 s. The function checks at 2
+jobs (1,579 s) set its length. Synthesis ran twice in it (816 s), before
+ORFS was made to run serially, and `make -j 6 synth` then took 431 s.
 
 ## Documents
 
