@@ -198,7 +198,7 @@ Three held there. DR-12 and DR-13 are fixed in ``ring_ctrl`` and DR-14 in
        ``make correlation``.
    * - DR-17
      - Setup at slow was met by 31 ps in run 017, on ``frontier_slot[0]``
-       to ``slot_state[87]`` in ``ring_ctrl``. Half of the path's 8.7 ns
+       to ``slot_state[87]`` in ``ring_ctrl``. A third of the path's 8.7 ns
        was spent in two fanout trees of sg13g2_buf_1 (1.5 ns and 1.4 ns),
        which no repair upsized because the flow read 0.46 ns of slack there.
      - moderate

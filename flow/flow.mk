@@ -8,8 +8,10 @@ LOHR_THREADS := 12
 export LOHR_ROOT LOHR_BUILD LOHR_SDC
 
 # Detailed routing starts only from a global route whose setup WNS at the slow
-# corner is above this limit, in ns.
-LOHR_ROUTE_WNS_LIMIT ?= -0.3
+# corner is above this limit, in ns. The global-route estimate reads about
+# 0.3 ns worse than the extraction after detailed routing, whose misses the
+# ECO repairs.
+LOHR_ROUTE_WNS_LIMIT ?= -0.5
 export LOHR_ROUTE_WNS_LIMIT
 export FLOW_HOME ?= /opt/orfs/flow
 

@@ -54,7 +54,7 @@ delay_clock_net core_clk_regs $free_sinks [mean [arrivals $gated_sinks slow]]
 # buffers that serves that SRAM alone, and that chain is too short for the
 # lead in most banks, so the tap may move on into the branch that the SRAM
 # shares. Buffers left without a load are removed.
-set sram_lead 0.6
+set sram_lead 0.85
 set register_pins [all_registers -clock_pins]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram} {
