@@ -122,8 +122,10 @@ Hand-off views
 database: the LEF abstract (Metal1 to Metal5 and TopMetal1 obstructed and an
 OVERLAP outline, all in the L shape around the keep-out, nothing on
 TopMetal2), the netlist without fill, the SDC of each mode as written by
-OpenSTA (port delays as fixed values with their reference pins), one SPEF
-(the platform has one extraction rule set), and Liberty timing models at the
+OpenSTA (port delays as fixed values with their reference pins), SPEF for
+each corner (``lohr_ddp.spef`` nominal for typical, ``lohr_ddp_slow.spef`` and
+``lohr_ddp_fast.spef`` with the capacitance unit scaled to 1.12 and 0.88, as
+the sign-off timing takes them), and Liberty timing models at the
 slow, typical and fast corners. Each model is written in a session with only
 its corner's libraries loaded, because with several corners loaded the fast
 model takes the slow clock-to-output delays, and from the functional SDC

@@ -51,6 +51,25 @@ from an empty `build/` with the second round in place.
 | equivalence, gate-level bench | pass | pass (rtl rests 6 of 33,931 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 017 |
 | ring protocol models | no error, under 5 minutes | both pass (164 s, 174 s) after they were cut down for the new header rules | `make model`, commit `cacd36e` |
 
+## Hand-off
+
+`make signoff` builds every view below, runs the checks named and ends with
+the sign-off command. Paths are under `build/`.
+
+| view | file | make target | check |
+| --- | --- | --- | --- |
+| layout | `flow/6_final.gds` | `gds` | sign-off drc, lvs, antenna |
+| abstract | `views/lohr_ddp.lef` | `views` | `make check-lef`: size equals the die, every pin on its side and layer, supplies on TopMetal1, nothing on TopMetal2, keep-out open on every layer |
+| netlist | `views/lohr_ddp.v` | `views` | sign-off equiv and gate-level bench on the final netlist |
+| parasitics | `views/lohr_ddp.spef` (typical), `lohr_ddp_slow.spef`, `lohr_ddp_fast.spef` | `views` | extracted as sign-off does, capacitance scaled 1.12 and 0.88 |
+| constraints | `views/lohr_ddp.func.sdc`, `lohr_ddp.shift.sdc` | `views` | sign-off sdc, constrained and exceptions on the committed SDC |
+| timing models | `views/lohr_ddp_slow.lib`, `_typ.lib`, `_fast.lib` | `views` | `make check-liberty`: every port against flat timing of the final database at its corner, within 25 ps |
+| pin table | `doc/integration_pins.inc` | `pin-table` | generated from the built LEF |
+| sustained workload | `doc/workload.rst` | `workload` | the main testbench's `workload` run, on the RTL or a netlist |
+
+The chip's integration rules (clocks and their phase window, reset widths,
+power feed points, the keep-out and TopMetal2) are in `doc/integration.rst`.
+
 ## Status
 
 Closed: the specification and interface documents, the bit-exact model and
