@@ -673,3 +673,42 @@ Metal4 supply pins, and TopMetal1 straps that carry the block's supply pins and
 feed the rails through stacked vias. Metal5 and Metal1 both run horizontally,
 so the band has no Metal5 straps. Signals use Metal1 to Metal5, and TopMetal2
 is left to the chip.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - limitation
+     - reason or effect
+   * - ``LANES = 2`` is not built
+     - One lane was chosen at the first synthesis, and elaboration stops
+       with any other value.
+   * - Three mutants survive in the sign-off mutant check (13 and 98, whose
+       registers are never reset but are loaded on every cycle, and 96, the
+       counter index compare in ``csr_core``)
+     - The first two change nothing that a port can see. The third is
+       caught by the unit testbench ``csr_core_tb``, which the check does not
+       run on mutants. Details are in :doc:`verification`.
+   * - An asynchronous reset assertion can leave a register of the same
+       domain that has no reset metastable for one cycle
+     - Registers that are never reset sample logic whose reset clear falls
+       between clock edges. They are loaded again before use. This follows
+       from the reset scheme and is not shown by any test.
+   * - DRC runs without the kit's extra rule sets and without the density
+       rules, and the SRAMs are black boxes in DRC and LVS
+     - The sign-off command leaves the extra rules and density out at this
+       size. The SRAMs' insides are the kit's and are not checked here.
+   * - The ECO stage routes every net to an SRAM pin or a port again
+     - The detailed router misreads their stored wires as non-orthogonal
+       (DRT-1010) once a routed database is read again.
+   * - The timing models carry one clock-to-output arc for each clock edge
+     - It is taken from the latest path, so the earliest clock-to-output is
+       up to 0.11 ns late and a hold check at the chip's receiving registers
+       is optimistic by that much (``make check-liberty``).
+   * - Most hold buffers sit on scan data, and many are not needed on the
+       routed database
+     - The tree stage repairs hold on estimated arrivals, and the core_clk
+       sinks spread over 0.63 ns at fast, mostly between gated branches of
+       different sizes.
