@@ -25,31 +25,36 @@ foreach inst [$block getInsts] {
   set location([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# slew, capacitance, setup and hold repair
-# The clock tree arrives earlier on routed wires than on the estimates that
-# the earlier repairs used, so hold is repaired again here. The margins leave
-# room for the coupling of the new wires, which a second round then repairs.
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15 -verbose
-repair_timing -setup -setup_margin $::env(LOHR_ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(LOHR_ECO_HOLD_MARGIN) -verbose
 
 # clock pins with slow edges
-# A few registers hang on upper nets of the tree, far from its buffer. Each
-# gets a buffer of its own beside it, so that its clock edge is sharp.
+# A few registers and SRAMs hang on upper nets of the tree, far from its
+# buffer. Each gets a buffer of its own at its clock pin, so that its clock
+# edge is sharp. This comes ahead of the timing repair, which then sees the
+# buffer's delay. Placed after it at an SRAM's origin, the buffer made that
+# SRAM's clock 0.13 to 0.29 ns later in each round, after its inputs' hold
+# had been repaired (run 020).
 set micron [$block getDbUnitsPerMicron]
 set count 0
 foreach pin [all_registers -clock_pins] {
   set vertex [lindex [$pin vertices] 0]
   if {[$vertex slew rise max] > 0.15e-9} {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set place [lmap value [$inst getLocation] {expr {double($value) / $micron}}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $place \
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
       -buffer_name clock_edge_buffer_$count -net_name clock_edge_net_$count
     incr count
   }
 }
 puts "eco: $count clock pins buffered"
+
+# slew, capacitance, setup and hold repair
+# The clock tree arrives earlier on routed wires than on the estimates that
+# the earlier repairs used, so hold is repaired again here. The margins leave
+# room for the coupling of the new wires, which a second round then repairs.
+repair_design -slew_margin 15 -cap_margin 15 -verbose
+repair_timing -setup -setup_margin $::env(LOHR_ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(LOHR_ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells may move.
 set locked {}
