@@ -17,3 +17,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,logic_cells,no
 016_review_fixes,51e8f03,final,0.203,0,0.070,0,0,,61098,make signoff from an empty build with the DR-12 to DR-14 RTL; tree stage removes 33 rebuffer cells in strings (-0.303 to +0.009); ECO 141 + 915 buffers and 1 clock pin; no antenna miss
 016_review_fixes,51e8f03,signoff,0.029,,0.044,,0,1528790,61098,signoff run at the end of the same make signoff; fails electrical on one 800 um net at 2.703 ns against 2.507 (slow); DRC LVS antenna pass
 017_second_eco_round,ed10c6f,signoff,0.031,,0.049,,0,1529400,61098,second ECO round on run 016's first (28 + 25 buffers; 2484 nets routed again); GDS streamed again after the grouped finish target; make signoff ends SIGNOFF PASS with 29 checks
+018_timing_correlation,c2d6042,final,0.031,,0.048,,,,,run 017's final database timed with the sign-off parasitics (kit cut resistance and corner capacitance scaling): the worst 200 endpoints agree with sign-off within 36 ps against 561 ps before; hold buffers by group
+019_tree_stage,31d26b3,groute,-0.290,-1.963,-0.012,0,,,,tree stage on the sign-off parasitics with clocks propagated before the first estimate and the SRAM lead at 0.85 ns; SRAM input hold buffers 448 to 241 at the tree stage
+020_clean_rebuild,31d26b3,final,0.421,0,-0.007,0,0,,61098,make signoff from an empty build in a fresh clone with both ECO rounds; flow extraction equals sign-off on the worst 200 endpoints within 51 ps
+020_clean_rebuild,31d26b3,signoff,0.471,,-0.007,,0,1530056,61098,SIGNOFF FAIL on slack only: hold -7 ps at bank 1 SRAM A_DIN[61] after the ECO buffered that SRAM's clock pin after its hold repair; 28 checks pass

@@ -12,44 +12,50 @@ It is one flat hard macro on IHP SG13G2, closed at 100 MHz on core_clk.
 ![Routed layout: Metal2 in blue, Metal3 in red, Metal4 in green, Metal5 in
 orange, TopMetal1 in grey, SRAMs as their abstracts](doc/images/routed.png)
 
-The picture is the final database of run 017 (`make final-picture`, drawn
+The picture is the final database of run 020 (`make final-picture`, drawn
 by `flow/scripts/final_picture.py`).
 
-The block is **signed off**: the whole `signoff run signoff/lohr_ddp.toml
---record`, run by `make signoff` at commit `ed10c6f` (run 017), ended with
-SIGNOFF PASS, 29 checks passed, and `signoff/pending` is empty. The RTL was
-frozen at commit `7858d96` with the outline below, and changed after the
-freeze for three cases of the second review, each for a failing directed
-test (DR-12 to DR-14 in `doc/design_review.rst`). Run 016 took that RTL
-through `make signoff` in one command from an empty `build/` and failed
-only on one net over the slew limit. Run 017 added a second ECO round on
-run 016's routed database and reran finish, GDS, views, the project's own
-checks and the sign-off command. The whole flow has not yet been rebuilt
-from an empty `build/` with the second round in place.
+The block is **not signed off**. Run 020 is `make signoff` from a fresh clone
+of commit `31d26b3` in an empty `build/`, both ECO rounds included, and its
+sign-off ended in SIGNOFF FAIL on one check: hold at one SRAM data input
+(bank 1, `A_DIN[61]`) misses by 7 ps at slow and 1 ps at fast, in both modes.
+Every other check of the command passed, and so did the project's own checks
+apart from the timing-model check (see Status). The cause is in the ECO stage,
+which buffered that SRAM's clock pin after its hold repair; the fix is commit
+`458a3d0` and has not yet been rebuilt. Both misses stand in
+`signoff/pending`. Run 017 (commit `ed10c6f`) ended in SIGNOFF PASS on a
+database that was not built in one command, with 31 ps of setup margin.
 
 ## Targets and results
 
+Figures are from run 020 (`make signoff` at commit `31d26b3`, from an empty
+`build/`) unless the last column names another run.
+
 | target | requirement | result | from |
 | --- | --- | --- | --- |
-| window time | at most 9,000 cycles | 8,339 cycles | signoff bench `test=workload`, run 017 |
+| window time | at most 9,000 cycles | 8,339 cycles | signoff bench `test=workload`, run 020 |
 | dropped echoes at 9 kHz | 0 | 0 | same run |
-| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,098 | signoff size, run 017 |
-| starting utilization | 46% | 46.0% at floorplan | `scripts/check_floorplan.py`, run 016 |
-| core outline (frozen) | W = 1.3 H | 2,702.88 x 2,079.00 um (1.3001), die 2,738.40 x 2,116.80 um | floorplan and signoff goals, run 016 |
-| setup and hold, func and shift, every corner | no negative slack | met at every corner, setup +0.031 ns at slow and hold +0.049 ns at worst | signoff slack, run 017 |
-| clock-pin slew at typical | at most 150 ps | met | signoff clocks, run 017 |
-| slew and capacitance | Liberty limits | met (one net 8% over the slew limit in run 016, buffered by the second ECO round) | signoff electrical, run 017 |
-| port registers near the mean clock arrival | within 500 ps | met | signoff clocks, run 017 |
-| detailed routing | no violation | none | signoff routing, run 017 |
-| antennas | no violation | none | signoff antenna, run 017 |
-| static IR drop | at most 3% per rail | 0.18% on VDD, 0.20% on VSS | signoff ir, run 017 |
-| LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 017 |
-| DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules and density not run) | signoff drc, run 017 |
-| router-region track use, Metal2 to Metal5 | at most 90% | 85.2% Metal2, 76.2% Metal3, 42.6% Metal4, 32.1% Metal5 | run 016 (`flow/scripts/track_use.tcl`) |
-| line and branch coverage | 90% | 98.9% lines, 96.4% branches | signoff coverage, run 017 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, run 017 |
-| equivalence, gate-level bench | pass | pass (rtl rests 6 of 33,931 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 017 |
-| ring protocol models | no error, under 5 minutes | both pass (164 s, 174 s) after they were cut down for the new header rules | `make model`, commit `cacd36e` |
+| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,098 | signoff size, run 020 |
+| starting utilization | 46% | 46.0% at floorplan | `scripts/check_floorplan.py`, run 020 |
+| die area (frozen outline) | 5,793,700 to 5,799,600 um2 | 5,796,645 um2 (2,738.40 x 2,116.80 um, core 2,702.88 x 2,079.00 um) | signoff goals, run 020 |
+| setup, func and shift, every corner | no negative slack; aim +0.10 ns | met, +0.471 ns at slow | signoff slack, run 020 |
+| hold, func and shift, every corner | no negative slack; aim +0.05 ns | **missed** at one SRAM data input, -0.007 ns at slow and -0.001 ns at fast | signoff slack, run 020 |
+| clock-pin slew at typical | at most 150 ps | 93 ps | signoff clocks, run 020 |
+| slew and capacitance | Liberty limits | met | signoff electrical, run 020 |
+| port registers near the mean clock arrival | within 500 ps | met (0.261 ns) | signoff clocks, run 020 |
+| detailed routing, antennas | no violation | none | signoff routing and antenna, run 020 |
+| static IR drop | at most 3% per rail | 0.20% (2.35 mV) | signoff ir, run 020 |
+| LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 020 |
+| DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules and density not run) | signoff drc, run 020 |
+| router-region track use, Metal2 to Metal5 | at most 90% | 85.3% Metal2, 76.3% Metal3, 42.4% Metal4, 32.1% Metal5 | `flow/scripts/track_use.tcl`, run 020 |
+| flow timing against sign-off | worst 200 endpoints within 20 ps | 199 of 200 setup endpoints and all hold endpoints at slow, largest difference 51 ps | `make correlation`, run 020 |
+| line and branch coverage | 90% | 98.9% lines, 98.2% branches (main testbench alone) | signoff coverage, run 020 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; 28 of 30 and 17 of 20 without the extra benches | signoff mutants, run 020; release bars on the function checks |
+| equivalence, gate-level bench | pass | pass (rtl rests 6 of 33,931 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 020 |
+| abstract | die size, pins, keep-out open | 6 of 6 | `make check-lef`, run 020 |
+| timing models | every port within 25 ps of flat timing | **missed** on output hold, 73 to 109 ps | `make check-liberty`, run 020 |
+| power at the workload's activity | reported | 61.82 mW at typical | signoff power, run 020 |
+| ring protocol models | no error, under 5 minutes | both pass (164 s, 174 s) | `make model`, commit `cacd36e` |
 
 ## Hand-off
 
@@ -73,34 +79,37 @@ power feed points, the keep-out and TopMetal2) are in `doc/integration.rst`.
 ## Status
 
 Closed: the specification and interface documents, the bit-exact model and
-its cases, the Murphi models of the ring protocol, the full RTL with one lane,
-the twelve-run testbench with the header-gap bench, the constraints for func
-and shift, and the flow from ORFS synthesis through the project's own
-floorplan, grid, scan, placement, clock tree, global route, detailed route,
-ECO and finish stages to GDS, and `make signoff` from a clean checkout to
-the sign-off command's verdict (run 016), signed off in run 017. Run
+its cases, the Murphi models of the ring protocol, the RTL with one lane, the
+testbench with the header-gap and csr_core benches, the constraints for func
+and shift, the flow from ORFS synthesis through the project's own stages to
+GDS with timing that matches sign-off's (run 018), the hand-off views and
+their checks, the sustained-workload report (`doc/workload.rst`), and
+`make signoff` from a clean checkout to the sign-off verdict (run 020). Run
 records are in `runs/`.
 
 Open:
 
-- the flow with the second ECO round has not been rebuilt from an empty
-  `build/` (run 017 reran only the new round and what follows it);
-- setup is met by 31 ps at the slow corner in run 017, against 166 ps in
-  run 015 on the frozen RTL;
+- hold at bank 1's SRAM `A_DIN[61]`, -7 ps at slow (run 020). The ECO
+  stage buffered that SRAM's clock pin after its hold repair and at the
+  SRAM's origin; commit `458a3d0` buffers it first and at the pin, and the
+  flow has not been rebuilt with it. Release 1.0 waits for that rebuild, so
+  no `v1.0` tag exists yet and the release bars have not been run on a
+  signed-off build;
+- the timing models' output hold is 73 to 109 ps optimistic, because each
+  clock edge has one clock-to-output arc from the latest path;
+- 3,176 hold buffers in run 020, 1,601 of them on scan data, which the tree
+  stage adds on estimated arrivals and which mostly are not needed once
+  routed; the core_clk sinks spread over 0.64 ns at fast;
+- banks 3 and 4 keep 0.46 to 0.48 ns of the 0.85 ns SRAM lead at slow;
 - DRC ran without the kit's extra rule sets and without the density check,
-  which the command leaves out at this size;
-- bank 1's SRAM is clocked 0.21 ns after the earliest register of its slice
-  at slow in run 017 (0.20 ns in run 016), where the tree stage aims for a
-  lead of 0.6 ns;
+  which the command leaves out at this size, and the SRAMs are black boxes;
 - `LANES = 2` is not implemented and stops elaboration (one lane was chosen at
   the first synthesis);
-- three mutant survivors, with reasons in `doc/verification.rst`. The
-  counter index compare in `csr_core` is redundant at the ports, and the
-  unit testbench `csr_core_tb` that reaches it runs no mutant in the
-  sign-off check;
+- three mutant survivors, with reasons in `doc/verification.rst`;
 - the detailed router misreads the stored wires of nets to SRAM pins and
   ports once a routed database is read again (DRT-1010), so the ECO stage
-  routes those nets again as well.
+  routes those nets again as well;
+- CI has not yet run with the parallel `make -j 6 ci`.
 
 ## Using it
 
@@ -132,12 +141,16 @@ the die, the port table and the keep-out), `make pin-table` (the pin tables
 of `doc/integration.rst` from the abstract), `make xcheck` and `make scan-shift`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (the flow runs
-on 12 threads, `LOHR_THREADS`; results repeat at a fixed count), writes the views, runs the project's own checks on the
-abstract and the final database (four-state check after reset, scan shift through the four
-chains, utilization, keep-out and layer checks, track use, the IR feed points
-against `signoff/lohr_ddp.power.toml`, and the clock skew and insertion
-report) and then `signoff run signoff/lohr_ddp.toml --record`, which writes
-`runs/signoff.csv`.
+on 12 threads, `LOHR_THREADS`; results repeat at a fixed count), writes the
+views, runs the project's own checks (the abstract and the timing models, the
+four-state check after reset, scan shift through the four chains,
+utilization, keep-out and layer checks, track use, the IR feed points against
+`signoff/lohr_ddp.power.toml`, the clock report and the hold buffers by group)
+and then `signoff run signoff/lohr_ddp.toml --record`, which writes
+`runs/signoff.csv`, and `make correlation`. It runs every step when one fails
+and names the failed ones at the end. Run 020 took 3 h 48 min at 12 threads
+and 12 sign-off jobs. `make hold-report`, `make correlation` and
+`make workload` can be run alone.
 
 `build/` holds every result and is not committed; every stage reruns when the
 content of its inputs changes.
