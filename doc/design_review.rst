@@ -204,7 +204,8 @@ Three held there. DR-12 and DR-13 are fixed in ``ring_ctrl`` and DR-14 in
      - moderate
      - fixed in the flow. The tree stage repairs setup with a 0.1 ns margin
        and the ECO with 0.12 ns, on the parasitics of DR-16.
-     - run 020 (``make signoff`` from an empty build)
+     - run 020 (``make signoff`` from an empty build): setup +0.471 ns at
+       slow, and the path of run 017 has 0.815 ns
    * - DR-18
      - About 3,400 hold buffers, 5% of the logic. The largest group is scan
        data (1,513 in run 017). Most of those hops are not skewed on the
@@ -218,5 +219,8 @@ Three held there. DR-12 and DR-13 are fixed in ``ring_ctrl`` and DR-14 in
      - fixed. The tree stage propagates the clocks before it estimates,
        and each SRAM takes its clock from the point of its branch that
        gives the lead, derived in the specification (0.85 ns at slow).
-     - runs 018 and 019 (groups and leads at the tree stage), run 020
-       (``make hold-report`` on the final database)
+     - runs 018 and 019 (groups and leads at the tree stage). Run 020:
+       3,176 hold buffers, 375 of them at SRAM inputs (778 in run 017), but
+       the ECO buffered the clock pins of banks 0 and 1 after their hold
+       repair and bank 1 missed hold by 7 ps. The ECO now buffers those pins
+       first (commit 458a3d0), not yet rebuilt. Scan data keeps 1,601.
