@@ -152,7 +152,8 @@ the slow corner and 0.07 ns at the fast one. A hold check at the chip's
 receiving registers is optimistic by that much, and the check fails on it.
 The setup arcs of the resets carry no derate.
 
-No view has been handed over yet. Run 017 wrote the views from its final
-database with an abstract that covered the keep-out. The abstract with the
-open corner has since been written from the same database, and a full
-``make views`` has not yet been run with it.
+No view has been handed over yet. Run 020 wrote the views from its final
+database, with the abstract open at the keep-out. ``make check-lef`` passed on
+them, the pin table above matches their LEF, and ``make check-liberty`` failed
+only on the output hold described above. That database itself misses hold by
+7 ps at one SRAM input, so the views wait for a signed-off rebuild.
