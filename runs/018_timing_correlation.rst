@@ -129,5 +129,6 @@ Not run: the correlation of the global-route, route and ECO stages, which the
 next full run records (``make correlation``).
 
 ``scripts/correlation/compare.py`` stops with an error on a line it cannot
-read (tried on a one-line file: ``/tmp/bad.tsv:1: unreadable line``, exit 1),
-on a sign-off folder without ``sta.tsv`` and on a check with no slack lines.
+read (tried on a one-line file: ``/tmp/bad.tsv:1: unreadable line``, exit 1).
+It also stops on a sign-off folder without ``sta.tsv`` and on a check with no
+slack lines, which was not tried.
