@@ -126,14 +126,25 @@ OpenSTA (port delays as fixed values with their reference pins), SPEF for
 each corner (``lohr_ddp.spef`` nominal for typical, ``lohr_ddp_slow.spef`` and
 ``lohr_ddp_fast.spef`` with the capacitance unit scaled to 1.12 and 0.88, as
 the sign-off timing takes them), and Liberty timing models at the
-slow, typical and fast corners. Each model is written in a session with only
+slow, typical and fast corners, each as a late model ``lohr_ddp_CORNER.lib``
+and an early model ``lohr_ddp_CORNER_early.lib``. Each model is written in a session with only
 its corner's libraries loaded, because with several corners loaded the fast
 model takes the slow clock-to-output delays, and from the functional SDC
 without clock uncertainty. Every input pin is characterized with the slew of
 an sg13g2_buf_4 driver but without its delay, which the chip counts at the
 pin. The block's derates are added to every input's setup and hold arcs,
 because the chip's cell and net derates never reach those arcs, while the
-clock-to-output arcs stay nominal for the chip to derate. VDD and VSS appear
+clock-to-output arcs stay nominal for the chip to derate. ``write_timing_model``
+gives each output one arc per clock edge, from the latest path, and the early
+path to a port is faster even where it is the same path, because the kit's
+pins give a capacitance range whose low end early timing takes: on run 020's
+database, 0.07 ns (fast) to 0.11 ns (slow). The early model is the late one
+with each clock-to-output arc moved by the early minus the late arrival at
+that port, for each clock and edge, taken in the same session without derates
+or source latency. The chip reads the late model for late (max) timing and the
+early model for early (min) timing at each corner: ``read_liberty -max`` and
+``read_liberty -min`` in OpenSTA, ``set_min_library`` elsewhere. Two arcs in
+one cell do not serve: OpenSTA keeps the first arc's delays for both. VDD and VSS appear
 in the models as plain input pins and must be left unconnected in timing. The
 GDS is the finish stage's ``build/flow/6_final.gds``. ``make check-lef``
 checks the abstract against the final database's die and keep-out and the
@@ -146,14 +157,15 @@ flat timing takes at its reference pin, and compares the setup and hold slack
 of every input and the arrival and slack of every output with the flat timing
 of the same database at that corner, within 25 ps. The setup slack of the
 resets is not compared, because their budget is a maximum delay without clock
-latency. Each model has one clock-to-output arc per clock edge, written from
-the latest arrival, so its earliest clock-to-output is up to 0.11 ns late at
-the slow corner and 0.07 ns at the fast one. A hold check at the chip's
-receiving registers is optimistic by that much, and the check fails on it.
-The setup arcs of the resets carry no derate.
+latency. The wrapper reads each corner's late model with ``-max`` and its
+early model with ``-min``. On run 020's database the check failed with the
+late models alone (804 problems: output hold and earliest clock-to-output 73
+to 109 ps late) and passes with the early models, worst difference 18 ps. The
+setup arcs of the resets carry no derate.
 
 No view has been handed over yet. Run 020 wrote the views from its final
 database, with the abstract open at the keep-out. ``make check-lef`` passed on
 them, the pin table above matches their LEF, and ``make check-liberty`` failed
-only on the output hold described above. That database itself misses hold by
+only on the output hold described above, which the early models (written
+later, from the same database) remove. That database itself misses hold by
 7 ps at one SRAM input, so the views wait for a signed-off rebuild.

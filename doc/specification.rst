@@ -703,10 +703,6 @@ Known limitations
    * - The ECO stage routes every net to an SRAM pin or a port again
      - The detailed router misreads their stored wires as non-orthogonal
        (DRT-1010) once a routed database is read again.
-   * - The timing models carry one clock-to-output arc for each clock edge
-     - It is taken from the latest path, so the earliest clock-to-output is
-       up to 0.11 ns late and a hold check at the chip's receiving registers
-       is optimistic by that much (``make check-liberty``).
    * - Most hold buffers sit on scan data, and many are not needed on the
        routed database
      - The tree stage repairs hold on estimated arrivals, and the core_clk

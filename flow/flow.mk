@@ -224,7 +224,7 @@ endef
 views: $(LOHR_VIEWS)/lohr_ddp.lef $(LOHR_VIEWS)/lohr_ddp.v $(LOHR_VIEWS)/lohr_ddp.spef \
 	$(LOHR_VIEWS)/lohr_ddp_slow.spef $(LOHR_VIEWS)/lohr_ddp_fast.spef \
 	$(LOHR_VIEWS)/lohr_ddp.func.sdc $(LOHR_VIEWS)/lohr_ddp.shift.sdc \
-	$(LOHR_VIEWS)/lohr_ddp_slow.lib $(LOHR_VIEWS)/lohr_ddp_typ.lib $(LOHR_VIEWS)/lohr_ddp_fast.lib
+	$(foreach corner,$(LOHR_MODEL_CORNERS),$(LOHR_VIEWS)/lohr_ddp_$(corner).lib $(LOHR_VIEWS)/lohr_ddp_$(corner)_early.lib)
 
 # An unrouted database has no wires to extract. The old SPEF is removed first,
 # so that the rule then stops instead of keeping it.
@@ -241,9 +241,15 @@ $(LOHR_VIEWS)/lohr_ddp.%.sdc: $(LOHR_ROOT)/constraints/%.sdc $(LOHR_SDC) $(LOHR_
 		$(LOHR_FLOW)/scripts/views_sdc.tcl
 	$(call lohr_view,views_sdc,sdc_$*,LOHR_VIEWS_MODE=$*)
 
-# Each corner's model is written in a session of its own.
-$(LOHR_VIEWS)/lohr_ddp_%.lib: $(LOHR_VIEWS)/lohr_ddp.func.sdc $(LOHR_FLOW)/scripts/views_model.tcl
-	$(call lohr_view,views_model,model_$*,LOHR_VIEWS_CORNER=$*)
+# Each corner's models, late and early, are written in a session of their own.
+LOHR_MODEL_CORNERS := slow typ fast
+define lohr_model_rule
+$(LOHR_VIEWS)/lohr_ddp_$(1).lib $(LOHR_VIEWS)/lohr_ddp_$(1)_early.lib &: $(LOHR_VIEWS)/lohr_ddp.func.sdc \
+		$(LOHR_FLOW)/scripts/views_model.tcl
+	$$(call lohr_view,views_model,model_$(1),LOHR_VIEWS_CORNER=$(1))
+	test -s $(LOHR_VIEWS)/lohr_ddp_$(1).lib && test -s $(LOHR_VIEWS)/lohr_ddp_$(1)_early.lib
+endef
+$(foreach corner,$(LOHR_MODEL_CORNERS),$(eval $(call lohr_model_rule,$(corner))))
 
 # hold buffers of the final database by endpoint group and by the stage that
 # added them

@@ -126,6 +126,7 @@ def main():
     for corner in arguments.corners:
         try:
             failures += check_model(arguments.models / f"lohr_ddp_{corner}.lib", clocks)
+            failures += check_model(arguments.models / f"lohr_ddp_{corner}_early.lib", clocks)
             flat = read_ports(arguments.folder / f"flat_{corner}.txt")
             model = read_ports(arguments.folder / f"model_{corner}.txt")
         except CheckError as error:

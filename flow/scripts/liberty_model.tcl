@@ -9,7 +9,10 @@ source [file dirname [info script]]/liberty_ports.tcl
 # VDD and VSS are left unconnected, as the chip leaves them in timing.
 set stdcell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_corner.lib
-read_liberty $model
+# The late model serves late (max) timing and the early model early (min)
+# timing, as the chip reads them.
+read_liberty -max $model
+read_liberty -min [file rootname $model]_early.lib
 set cell [get_lib_cells */lohr_ddp]
 set ports {}
 set buses {}

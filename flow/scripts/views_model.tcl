@@ -55,6 +55,58 @@ foreach port [all_inputs] {
 
 write_timing_model -library_name lohr_ddp_$corner -cell_name lohr_ddp $model
 
+# early clock-to-output
+# write_timing_model gives each output one arc for each clock edge, from the
+# latest path, and the chip then times hold with that late delay. The early
+# path to a port is faster even where it is the same path, because the kit's
+# pins give a capacitance range whose low end early timing takes (2.3 fF of
+# 16 fF at a sg13g2_buf_16 input at the slow corner): 0.09 to 0.11 ns less at
+# the slow corner on the block of run 020. An early model therefore follows
+# (below), whose clock-to-output delays are the late arc's moved by the early
+# minus the late clock-to-output of this session, for each clock and output
+# edge. Both arrivals are taken without the derates and without the clock's
+# source latency, which the chip applies itself, at the port's load in the
+# functional constraints. The output transition is kept from the late arc.
+set clock_latency {}
+foreach line [split $constraints "\n"] {
+  if {[string match "set_clock_latency *" $line]} {
+    append clock_latency $line "\n"
+  }
+}
+unset_clock_latency -source [all_clocks]
+set early_shift {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    set arrivals {}
+    foreach side {min max} {
+      foreach end [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 100 -endpoint_path_count 100] {
+        set clock [get_property $end startpoint_clock]
+        if {$clock eq "" || $clock eq "NULL"} {
+          continue
+        }
+        set key [list [get_name $clock] $side]
+        set arrival [expr {1e9 * [$end data_arrival_time]}]
+        if {![dict exists $arrivals $key]
+            || ($side eq "min" && $arrival < [dict get $arrivals $key])
+            || ($side eq "max" && $arrival > [dict get $arrivals $key])} {
+          dict set arrivals $key $arrival
+        }
+      }
+    }
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+      if {[dict exists $arrivals [list $clock min]] && [dict exists $arrivals [list $clock max]]} {
+        set shift [expr {[dict get $arrivals [list $clock min]] - [dict get $arrivals [list $clock max]]}]
+        if {$shift > 0.0} {
+          error "early clock-to-output of $name from $clock ($edge) is later than the late one"
+        }
+        dict set early_shift $name $clock $edge $shift
+      }
+    }
+  }
+}
+eval $clock_latency
+
 # derates on the setup and hold arcs
 # write_timing_model leaves the derates out, and the chip's cell and net
 # derates never reach a setup or hold arc. Each input's arcs therefore get the
@@ -103,4 +155,91 @@ foreach line $lines {
 }
 set file [open $model w]
 puts -nonewline $file [string trimright $text "\n"]\n
+close $file
+
+# early model
+# lohr_ddp_CORNER_early.lib is the same model with each clock-to-output arc
+# moved by the shift found above. The chip reads it as the model for early
+# (min) timing at that corner, beside the late one (read_liberty -min in
+# OpenSTA, set_min_library elsewhere): two arcs in one cell are not taken as a
+# minimum and a maximum.
+proc lohr_shift_values {line shift} {
+  if {![regexp {^(\s*values\(|\s*")} $line]} {
+    return $line
+  }
+  set out ""
+  set rest $line
+  while {[regexp -indices {[-+]?[0-9]+\.[0-9]+} $rest span]} {
+    lassign $span first last
+    append out [string range $rest 0 [expr {$first - 1}]]
+    append out [format %.5f [expr {[string range $rest $first $last] + $shift}]]
+    set rest [string range $rest [expr {$last + 1}] end]
+  }
+  return $out$rest
+}
+
+set early {}
+set pin ""
+set output 0
+set group {}
+set shifted 0
+foreach line [split [string trimright $text "\n"] "\n"] {
+  if {[regexp {^library\s*\(lohr_ddp_\w+\)\s*\{} $line]} {
+    set line "library (lohr_ddp_${corner}_early) \{"
+  }
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set output 0
+  }
+  if {[regexp {^\s*direction : output;} $line]} {
+    set output 1
+  }
+  if {$output && [regexp {^(\s*)timing\(\) \{} $line -> indent]} {
+    set group [list $line]
+    continue
+  }
+  if {[llength $group] == 0} {
+    append early $line "\n"
+    continue
+  }
+  lappend group $line
+  if {$line ne "$indent\}"} {
+    continue
+  }
+  set related ""
+  set type ""
+  foreach member $group {
+    regexp {related_pin : "([^"]+)";} $member -> related
+    regexp {timing_type : (\S+);} $member -> type
+  }
+  if {$type in {rising_edge falling_edge}} {
+    if {![dict exists $early_shift $pin $related]} {
+      error "no early clock-to-output for $pin from $related"
+    }
+    set table ""
+    foreach member $group {
+      if {[regexp {^\s*(\w+)\(\w*\) \{} $member -> name]} {
+        set table $name
+      } elseif {[regexp {^\s*\}} $member]} {
+        set table ""
+      } elseif {$table in {cell_rise cell_fall}} {
+        set edge [lindex [split $table _] 1]
+        if {![dict exists $early_shift $pin $related $edge]} {
+          error "no early $edge clock-to-output for $pin from $related"
+        }
+        set member [lohr_shift_values $member [dict get $early_shift $pin $related $edge]]
+      }
+      append early $member "\n"
+    }
+    incr shifted
+  } else {
+    append early [join $group "\n"] "\n"
+  }
+  set group {}
+}
+if {$shifted == 0 || ![string match "library (lohr_ddp_${corner}_early)*" $early]} {
+  error "early model: $shifted arcs moved, or no library name"
+}
+puts "early model: $shifted clock-to-output arcs moved"
+set file [open $views/lohr_ddp_${corner}_early.lib w]
+puts -nonewline $file $early
 close $file

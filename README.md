@@ -53,7 +53,7 @@ Figures are from run 020 (`make signoff` at commit `31d26b3`, from an empty
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; 28 of 30 and 17 of 20 without the extra benches | signoff mutants, run 020; release bars on the function checks |
 | equivalence, gate-level bench | pass | pass (rtl rests 6 of 33,931 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 020 |
 | abstract | die size, pins, keep-out open | 6 of 6 | `make check-lef`, run 020 |
-| timing models | every port within 25 ps of flat timing | **missed** on output hold, 73 to 109 ps | `make check-liberty`, run 020 |
+| timing models | every port within 25 ps of flat timing | 18 ps with the early models written from run 020's database; the late models alone missed output hold by 73 to 109 ps | `make check-liberty`, run 020 |
 | power at the workload's activity | reported | 61.82 mW at typical | signoff power, run 020 |
 | ring protocol models | no error, under 5 minutes | both pass (164 s, 174 s) | `make model`, commit `cacd36e` |
 
@@ -69,7 +69,7 @@ the sign-off command. Paths are under `build/`.
 | netlist | `views/lohr_ddp.v` | `views` | sign-off equiv and gate-level bench on the final netlist |
 | parasitics | `views/lohr_ddp.spef` (typical), `lohr_ddp_slow.spef`, `lohr_ddp_fast.spef` | `views` | extracted as sign-off does, capacitance scaled 1.12 and 0.88 |
 | constraints | `views/lohr_ddp.func.sdc`, `lohr_ddp.shift.sdc` | `views` | sign-off sdc, constrained and exceptions on the committed SDC |
-| timing models | `views/lohr_ddp_slow.lib`, `_typ.lib`, `_fast.lib` | `views` | `make check-liberty`: every port against flat timing of the final database at its corner, within 25 ps |
+| timing models | `views/lohr_ddp_slow.lib`, `_typ.lib`, `_fast.lib` (late) and `_slow_early.lib`, `_typ_early.lib`, `_fast_early.lib` (early) | `views` | `make check-liberty`: every port against flat timing of the final database at its corner, within 25 ps |
 | pin table | `doc/integration_pins.inc` | `pin-table` | generated from the built LEF |
 | sustained workload | `doc/workload.rst` | `workload` | the main testbench's `workload` run, on the RTL or a netlist |
 
@@ -95,8 +95,6 @@ Open:
   flow has not been rebuilt with it. Release 1.0 waits for that rebuild, so
   no `v1.0` tag exists yet and the release bars have not been run on a
   signed-off build;
-- the timing models' output hold is 73 to 109 ps optimistic, because each
-  clock edge has one clock-to-output arc from the latest path;
 - 3,176 hold buffers in run 020, 1,601 of them on scan data, which the tree
   stage adds on estimated arrivals and which mostly are not needed once
   routed; the core_clk sinks spread over 0.64 ns at fast;
