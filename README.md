@@ -155,8 +155,9 @@ content of its inputs changes.
 
 ## CI time
 
-The last CI run of the serial `make ci` took 1,336 s, against an aim of 20
-minutes. `.ci/run` now starts the steps side by side. Synthesis and
+CI passed in 887 s (14.8 minutes) on the commits of run 020's records, with
+`.ci/run` starting the steps side by side (`make -j 6 ci`), against an aim of
+20 minutes. The serial `make ci` before it took 1,336 s. Synthesis and
 placement are the longest chain, and the function checks run beside
 synthesis, which uses one core (Yosys spends most of it in ABC).
 
@@ -180,8 +181,8 @@ machine has the same 15 cores and runs nothing else.
 
 In series the steps add up to 1,875 s here. Side by side, the longest chain
 is synthesis, floorplan, grid, placement and early, 783 s at these counts,
-so CI should end in about 13 to 14 minutes if the function checks, at 10
-jobs, finish within it. That has not yet been measured on CI's machine.
+so CI was expected to end in about 13 to 14 minutes if the function checks,
+at 10 jobs, finished within it; CI's machine took 14.8.
 
 The one end-to-end run here, `make -j 2 --output-sync=target ci` with 2 jobs
 or threads for every step (`SIGNOFF_JOBS`, `LOHR_THREADS`, `SCAN_THREADS`,
