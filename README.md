@@ -155,7 +155,7 @@ content of its inputs changes.
 
 ## CI time
 
-CI passed in 887 s (14.8 minutes) on the commits of run 020's records, with
+CI passed in 887 s (14.8 minutes) at commit `2edfa4f`, with
 `.ci/run` starting the steps side by side (`make -j 6 ci`), against an aim of
 20 minutes. The serial `make ci` before it took 1,336 s. Synthesis and
 placement are the longest chain, and the function checks run beside
