@@ -106,8 +106,7 @@ Open:
 - three mutant survivors, with reasons in `doc/verification.rst`;
 - the detailed router misreads the stored wires of nets to SRAM pins and
   ports once a routed database is read again (DRT-1010), so the ECO stage
-  routes those nets again as well;
-- CI has not yet run with the parallel `make -j 6 ci`.
+  routes those nets again as well.
 
 ## Using it
 
