@@ -21,3 +21,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,logic_cells,no
 019_tree_stage,31d26b3,groute,-0.290,-1.963,-0.012,0,,,,tree stage on the sign-off parasitics with clocks propagated before the first estimate and the SRAM lead at 0.85 ns; SRAM input hold buffers 448 to 241 at the tree stage
 020_clean_rebuild,31d26b3,final,0.421,0,-0.007,0,0,,61098,make signoff from an empty build in a fresh clone with both ECO rounds; flow extraction equals sign-off on the worst 200 endpoints within 51 ps
 020_clean_rebuild,31d26b3,signoff,0.471,,-0.007,,0,1530056,61098,SIGNOFF FAIL on slack only: hold -7 ps at bank 1 SRAM A_DIN[61] after the ECO buffered that SRAM's clock pin after its hold repair; 28 checks pass
+022_scan_hold_and_bank_lead,31d26b3,cts,-0.034,,0.030,,,,,replay of run 020's tree stage with detailed_placement before the first estimate: banks 3 and 4 lead 0.481/0.469 to 0.946/1.075 ns and 279 fewer hold buffers; scan chains stitched by location put 55% of pairs across clock branches

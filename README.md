@@ -95,10 +95,16 @@ Open:
   flow has not been rebuilt with it. Release 1.0 waits for that rebuild, so
   no `v1.0` tag exists yet and the release bars have not been run on a
   signed-off build;
-- 3,176 hold buffers in run 020, 1,601 of them on scan data, which the tree
-  stage adds on estimated arrivals and which mostly are not needed once
-  routed; the core_clk sinks spread over 0.64 ns at fast;
-- banks 3 and 4 keep 0.46 to 0.48 ns of the 0.85 ns SRAM lead at slow;
+- 3,176 hold buffers in run 020, 1,601 of them on scan data. The chains are
+  stitched by location, so 55% of consecutive scan flops hang on different
+  clock branches, and an estimate finds 751 of those buffers needed once
+  routed (`runs/022_scan_hold_and_bank_lead.rst`). A clock-aware stitch is
+  modelled, not built;
+- banks 3 and 4 keep 0.46 to 0.48 ns of the 0.85 ns SRAM lead at slow,
+  because the tree stage times its taps before the clock buffers left above
+  those SRAMs are legalized. Legalizing first gave 0.95 and 1.08 ns in a
+  replay of the tree stage, with setup 34 ps short there, and has not been
+  built (run 022);
 - DRC ran without the kit's extra rule sets and without the density check,
   which the command leaves out at this size, and the SRAMs are black boxes;
 - `LANES = 2` is not implemented and stops elaboration (one lane was chosen at
