@@ -220,6 +220,10 @@ set -o pipefail; $(3) /usr/bin/time -f '$(2): %e s, %M kB' -o $(LOHR_VIEWS)/logs
 	openroad -no_init -exit -threads $(LOHR_VIEWS_THREADS) $(LOHR_FLOW)/scripts/$(1).tcl 2>&1 | tee $(LOHR_VIEWS)/logs/$(2).log
 endef
 
+# The corners are set ahead of the views rule, whose prerequisites make
+# expands as it reads them.
+LOHR_MODEL_CORNERS := slow typ fast
+
 .PHONY: views
 views: $(LOHR_VIEWS)/lohr_ddp.lef $(LOHR_VIEWS)/lohr_ddp.v $(LOHR_VIEWS)/lohr_ddp.spef \
 	$(LOHR_VIEWS)/lohr_ddp_slow.spef $(LOHR_VIEWS)/lohr_ddp_fast.spef \
@@ -242,7 +246,6 @@ $(LOHR_VIEWS)/lohr_ddp.%.sdc: $(LOHR_ROOT)/constraints/%.sdc $(LOHR_SDC) $(LOHR_
 	$(call lohr_view,views_sdc,sdc_$*,LOHR_VIEWS_MODE=$*)
 
 # Each corner's models, late and early, are written in a session of their own.
-LOHR_MODEL_CORNERS := slow typ fast
 define lohr_model_rule
 $(LOHR_VIEWS)/lohr_ddp_$(1).lib $(LOHR_VIEWS)/lohr_ddp_$(1)_early.lib &: $(LOHR_VIEWS)/lohr_ddp.func.sdc \
 		$(LOHR_FLOW)/scripts/views_model.tcl
