@@ -204,8 +204,8 @@ Three held there. DR-12 and DR-13 are fixed in ``ring_ctrl`` and DR-14 in
      - moderate
      - fixed in the flow. The tree stage repairs setup with a 0.1 ns margin
        and the ECO with 0.12 ns, on the parasitics of DR-16.
-     - run 020 (``make signoff`` from an empty build): setup +0.471 ns at
-       slow, and the path of run 017 has 0.815 ns
+     - runs 020 and 021 (``make signoff`` from an empty build): setup
+       +0.471 ns at slow, and the path of run 017 has 0.815 ns
    * - DR-18
      - About 3,400 hold buffers, 5% of the logic. The largest group is scan
        data (1,513 in run 017). Most of those hops are not skewed on the
@@ -216,11 +216,17 @@ Three held there. DR-12 and DR-13 are fixed in ``ring_ctrl`` and DR-14 in
        taps on those arrivals, so no bank kept the planned lead and the SRAM
        input groups took 778 buffers.
      - moderate
-     - fixed. The tree stage propagates the clocks before it estimates,
-       and each SRAM takes its clock from the point of its branch that
-       gives the lead, derived in the specification (0.85 ns at slow).
+     - fixed for the SRAM inputs, open for scan data. The tree stage
+       propagates the clocks before it estimates, and each SRAM takes its
+       clock from the point of its branch that gives the lead, derived in
+       the specification (0.85 ns at slow). Scan data needs its buffers
+       because the chains, stitched by location, cross clock branches on
+       55% of their hops (run 022). A clock-aware stitch is not built.
      - runs 018 and 019 (groups and leads at the tree stage). Run 020:
        3,176 hold buffers, 375 of them at SRAM inputs (778 in run 017), but
        the ECO buffered the clock pins of banks 0 and 1 after their hold
-       repair and bank 1 missed hold by 7 ps. The ECO now buffers those pins
-       first (commit 458a3d0), not yet rebuilt. Scan data keeps 1,601.
+       repair and bank 1 missed hold by 7 ps. Run 021, with those pins
+       buffered first (commit 458a3d0): 3,138 hold buffers, 337 at SRAM
+       inputs, hold +0.054 ns at fast. Scan data keeps 1,603. Banks 3 and 4
+       keep 0.46 to 0.48 ns of lead, because the tree stage times its taps
+       before the clock buffers above those SRAMs are legalized (run 022).

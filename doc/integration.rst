@@ -163,9 +163,7 @@ late models alone (804 problems: output hold and earliest clock-to-output 73
 to 109 ps late) and passes with the early models, worst difference 18 ps. The
 setup arcs of the resets carry no derate.
 
-No view has been handed over yet. Run 020 wrote the views from its final
-database, with the abstract open at the keep-out. ``make check-lef`` passed on
-them, the pin table above matches their LEF, and ``make check-liberty`` failed
-only on the output hold described above, which the early models (written
-later, from the same database) remove. That database itself misses hold by
-7 ps at one SRAM input, so the views wait for a signed-off rebuild.
+The views of release 1.0 come from run 021's final database, which sign-off
+passed. ``make check-lef`` passed on them (6 of 6), the pin table above is
+generated from their LEF, and ``make check-liberty`` passed with a worst
+difference of 18 ps.

@@ -703,8 +703,13 @@ Known limitations
    * - The ECO stage routes every net to an SRAM pin or a port again
      - The detailed router misreads their stored wires as non-orthogonal
        (DRT-1010) once a routed database is read again.
-   * - Most hold buffers sit on scan data, and many are not needed on the
-       routed database
-     - The tree stage repairs hold on estimated arrivals, and the core_clk
-       sinks spread over 0.63 ns at fast, mostly between gated branches of
-       different sizes.
+   * - Most hold buffers sit on scan data (1,603 of 3,138 in release 1.0),
+       and many are not needed on the routed database
+     - The chains are stitched by location, so 55% of their hops cross
+       between clock branches, where the derate on the unshared clock path
+       needs delay. The tree stage repairs them on estimated arrivals.
+   * - The SRAMs of banks 3 and 4 are clocked 0.46 to 0.48 ns ahead of their
+       slices at slow, where the clock plan aims at 0.85 ns
+     - The tree stage sets their taps before the clock buffers left above
+       those SRAMs are legalized. Their inputs take about 170 hold buffers
+       in place of the lead. Hold is met.

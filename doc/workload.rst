@@ -14,7 +14,8 @@ Runs
 ----
 
 Every figure in this document names one of these runs. The RTL, the case
-files and the model are the same at both commits.
+files and the model are the same at both commits, and the testbench differs
+only in its register checks.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +23,8 @@ files and the model are the same at both commits.
    * - run
      - command
      - design
-   * - run 017
-     - ``make signoff`` at commit ed10c6f (``signoff run --record``)
+   * - run 021
+     - ``make signoff`` at commit 778c46d (``signoff run --record``)
      - RTL in the bench, the synthesized and the final netlist in the
        gate-level bench, the final netlist for the activity
    * - RTL run
@@ -34,7 +35,7 @@ files and the model are the same at both commits.
        at commit a77848d
      - the final netlist of run 017, as the sign-off command flattened it
 
-Run 017's bench printed only the largest window time. The per-window
+Run 021's bench printed only the largest window time. The per-window
 figures come from the RTL run and the netlist run, whose bench prints each
 window as it reads WINDOW_CYCLES.
 
@@ -177,7 +178,7 @@ of the one before, as any two beats of a window do.
    * - figure
      - RTL run
      - netlist run
-     - run 017
+     - run 021
    * - window time, minimum
      - 8,339
      - 8,339
@@ -234,7 +235,7 @@ did not overlap in the pipeline, the 8,339 cycles of one window would allow
 Final netlist
 -------------
 
-The sign-off gate-level bench covers the workload run. In run 017 it ran
+The sign-off gate-level bench covers the workload run. In run 021 it ran
 ``test=workload`` on the synthesized netlist (``build/flow/1_synth.v``) and
 on the final netlist, each from three random starts and from all ones, and
 all eight runs passed with WINDOW_CYCLES_MAX 8,339, 16 windows and no
@@ -244,40 +245,40 @@ window. Its table equals the RTL run's in every figure.
 
 The gate-level simulations use cells without delay, so they check the
 netlist's function. Timing at 100 MHz rests on the sign-off timing check
-of run 017 (setup +0.031 ns at slow, hold +0.049 ns at worst).
+of run 021 (setup +0.471 ns at slow, hold +0.054 ns at worst).
 
 Power
 -----
 
-The sign-off power check of run 017 takes its activity from
+The sign-off power check of run 021 takes its activity from
 ``test=workload`` on the final netlist, over the whole run (2,074,887 ns),
-and annotated all 270,559 pins. It computes the power at the typical
+and annotated all 270,260 pins. It computes the power at the typical
 corner (typ_1p20V_25C, 1.20 V, 25 C) in mode func, with the typical
 parasitics of the final database (``build/signoff/lohr_ddp/power``).
 
-.. list-table:: Power at the workload's activity (run 017, typ_1p20V_25C)
+.. list-table:: Power at the workload's activity (run 021, typ_1p20V_25C)
    :header-rows: 1
 
    * - part
      - mW
    * - internal
-     - 43.98
+     - 44.19
    * - switching
-     - 17.48
+     - 17.58
    * - leakage
      - 0.03
    * - total
-     - 61.48
+     - 61.80
    * - of which the clock network
-     - 24.29
+     - 24.48
    * - of which registers
-     - 24.53
+     - 24.56
    * - of which combinational cells
-     - 11.94
+     - 12.03
    * - of which the six SRAMs
      - 0.73
 
-The run used 127.6 uJ in 2.07 ms. The activity comes from a simulation
+The run used 128.2 uJ in 2.07 ms. The activity comes from a simulation
 without cell delays, so glitch power is left out. The figure is the
 average of the whole run, which includes the reset, the ring fill and the
 47,375-cycle wait. The transform reads for 131,072 of the run's 207,489

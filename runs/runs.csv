@@ -22,3 +22,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,logic_cells,no
 020_clean_rebuild,31d26b3,final,0.421,0,-0.007,0,0,,61098,make signoff from an empty build in a fresh clone with both ECO rounds; flow extraction equals sign-off on the worst 200 endpoints within 51 ps
 020_clean_rebuild,31d26b3,signoff,0.471,,-0.007,,0,1530056,61098,SIGNOFF FAIL on slack only: hold -7 ps at bank 1 SRAM A_DIN[61] after the ECO buffered that SRAM's clock pin after its hold repair; 28 checks pass
 022_scan_hold_and_bank_lead,31d26b3,cts,-0.034,,0.030,,,,,replay of run 020's tree stage with detailed_placement before the first estimate: banks 3 and 4 lead 0.481/0.469 to 0.946/1.075 ns and 279 fewer hold buffers; scan chains stitched by location put 55% of pairs across clock branches
+021_release_rebuild,778c46d,final,0.069,0,0.055,0,0,,61098,make signoff from an empty build in a fresh clone with both ECO rounds; flow setup WNS on the scan_en paths that sign-off holds constant; flow hold equals sign-off on the worst 200 endpoints
+021_release_rebuild,778c46d,signoff,0.471,,0.054,,0,1529390,61098,SIGNOFF PASS with 29 checks; make signoff failed only check-liberty for want of the models (views rule fixed in 6824781, where make views check-liberty on the same build passed at 18 ps)
+021_release_rebuild,6824781,release,0.471,,0.054,,0,1529390,61098,signoff run --release on run 021's build: SIGNOFF PASS with 30 checks; main testbench alone 98.9% lines 98.2% branches 28 of 30 and 17 of 20 mutants

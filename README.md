@@ -12,49 +12,50 @@ It is one flat hard macro on IHP SG13G2, closed at 100 MHz on core_clk.
 ![Routed layout: Metal2 in blue, Metal3 in red, Metal4 in green, Metal5 in
 orange, TopMetal1 in grey, SRAMs as their abstracts](doc/images/routed.png)
 
-The picture is the final database of run 020 (`make final-picture`, drawn
+The picture is the final database of run 021 (`make final-picture`, drawn
 by `flow/scripts/final_picture.py`).
 
-The block is **not signed off**. Run 020 is `make signoff` from a fresh clone
-of commit `31d26b3` in an empty `build/`, both ECO rounds included, and its
-sign-off ended in SIGNOFF FAIL on one check: hold at one SRAM data input
-(bank 1, `A_DIN[61]`) misses by 7 ps at slow and 1 ps at fast, in both modes.
-Every other check of the command passed, and so did the project's own checks
-apart from the timing-model check (see Status). The cause is in the ECO stage,
-which buffered that SRAM's clock pin after its hold repair; the fix is commit
-`458a3d0` and has not yet been rebuilt. Both misses stand in
-`signoff/pending`. Run 017 (commit `ed10c6f`) ended in SIGNOFF PASS on a
-database that was not built in one command, with 31 ps of setup margin.
+Release 1.0 is tagged `v1.0`. Its build is run 021: `make signoff` from a
+fresh clone of commit `778c46d` in an empty `build/`, both ECO rounds
+included, which ended in SIGNOFF PASS with 29 checks passed and
+`signoff/pending` empty. Of the project's own checks in the same command,
+only the timing-model check failed, because the views rule built no model,
+so `make signoff` exited naming that one failure. Commit `6824781` fixes that
+rule, and at that commit `make views check-liberty` on the same build wrote
+the models and passed. The release bars, `signoff run signoff/lohr_ddp.toml
+--release` at `6824781` on the same build, ended in SIGNOFF PASS with 30
+checks. The tag is on the commit that records the release, whose design,
+constraints and flow files are those of `6824781`.
 
 ## Targets and results
 
-Figures are from run 020 (`make signoff` at commit `31d26b3`, from an empty
+Figures are from run 021 (`make signoff` at commit `778c46d`, from an empty
 `build/`) unless the last column names another run.
 
 | target | requirement | result | from |
 | --- | --- | --- | --- |
-| window time | at most 9,000 cycles | 8,339 cycles | signoff bench `test=workload`, run 020 |
+| window time | at most 9,000 cycles | 8,339 cycles | signoff bench `test=workload`, run 021 |
 | dropped echoes at 9 kHz | 0 | 0 | same run |
-| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,098 | signoff size, run 020 |
-| starting utilization | 46% | 46.0% at floorplan | `scripts/check_floorplan.py`, run 020 |
-| die area (frozen outline) | 5,793,700 to 5,799,600 um2 | 5,796,645 um2 (2,738.40 x 2,116.80 um, core 2,702.88 x 2,079.00 um) | signoff goals, run 020 |
-| setup, func and shift, every corner | no negative slack; aim +0.10 ns | met, +0.471 ns at slow | signoff slack, run 020 |
-| hold, func and shift, every corner | no negative slack; aim +0.05 ns | **missed** at one SRAM data input, -0.007 ns at slow and -0.001 ns at fast | signoff slack, run 020 |
-| clock-pin slew at typical | at most 150 ps | 93 ps | signoff clocks, run 020 |
-| slew and capacitance | Liberty limits | met | signoff electrical, run 020 |
-| port registers near the mean clock arrival | within 500 ps | met (0.261 ns) | signoff clocks, run 020 |
-| detailed routing, antennas | no violation | none | signoff routing and antenna, run 020 |
-| static IR drop | at most 3% per rail | 0.20% (2.35 mV) | signoff ir, run 020 |
-| LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 020 |
-| DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules and density not run) | signoff drc, run 020 |
-| router-region track use, Metal2 to Metal5 | at most 90% | 85.3% Metal2, 76.3% Metal3, 42.4% Metal4, 32.1% Metal5 | `flow/scripts/track_use.tcl`, run 020 |
-| flow timing against sign-off | worst 200 endpoints within 20 ps | 199 of 200 setup endpoints and all hold endpoints at slow, largest difference 51 ps | `make correlation`, run 020 |
-| line and branch coverage | 90% | 98.9% lines, 98.2% branches (main testbench alone) | signoff coverage, run 020 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; 28 of 30 and 17 of 20 without the extra benches | signoff mutants, run 020; release bars on the function checks |
-| equivalence, gate-level bench | pass | pass (rtl rests 6 of 33,931 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 020 |
-| abstract | die size, pins, keep-out open | 6 of 6 | `make check-lef`, run 020 |
-| timing models | every port within 25 ps of flat timing | 18 ps with the early models written from run 020's database; the late models alone missed output hold by 73 to 109 ps | `make check-liberty`, run 020 |
-| power at the workload's activity | reported | 61.82 mW at typical | signoff power, run 020 |
+| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,098 | signoff size, run 021 |
+| starting utilization | 46% | 46.0% at floorplan | `scripts/check_floorplan.py`, run 021 |
+| die area (frozen outline) | 5,793,700 to 5,799,600 um2 | 5,796,645 um2 (2,738.40 x 2,116.80 um, core 2,702.88 x 2,079.00 um) | signoff goals, run 021 |
+| setup, func and shift, every corner | no negative slack; aim +0.10 ns | met, +0.471 ns at slow | signoff slack, run 021 |
+| hold, func and shift, every corner | no negative slack; aim +0.05 ns | met, +0.054 ns at fast and +0.159 ns at slow | signoff slack, run 021 |
+| clock-pin slew at typical | at most 150 ps | 93 ps | signoff clocks, run 021 |
+| slew and capacitance | Liberty limits | met | signoff electrical, run 021 |
+| port registers near the mean clock arrival | within 500 ps | met (0.261 ns) | signoff clocks, run 021 |
+| detailed routing, antennas | no violation | none | signoff routing and antenna, run 021 |
+| static IR drop | at most 3% per rail | 0.20% (2.34 mV) | signoff ir, run 021 |
+| LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 021 |
+| DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules and density not run) | signoff drc, run 021 |
+| router-region track use, Metal2 to Metal5 | at most 90% | 85.3% Metal2, 76.3% Metal3, 42.4% Metal4, 32.1% Metal5 | `flow/scripts/track_use.tcl`, run 021 |
+| flow timing against sign-off | worst 200 endpoints within 20 ps | setup at slow 199 of 200 (largest difference 51 ps), hold all 200 at slow and fast; setup at fast 20 to 22 ps apart on output ports with 3.4 ns of slack | `make correlation`, run 021 |
+| line and branch coverage | 90% | 98.9% lines, 98.2% branches (main testbench alone) | signoff coverage, run 021 and its release bars |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; 28 of 30 and 17 of 20 by the main testbench alone | signoff mutants, run 021; release bars on run 021's build |
+| equivalence, gate-level bench | pass | pass (rtl rests 6 of 33,931 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 021 |
+| abstract | die size, pins, keep-out open | 6 of 6 | `make check-lef`, run 021 |
+| timing models | every port within 25 ps of flat timing | 18 ps, late and early models at slow, typical and fast | `make check-liberty` at commit `6824781` on run 021's build |
+| power at the workload's activity | reported | 61.80 mW at typical | signoff power, run 021 |
 | ring protocol models | no error, under 5 minutes | both pass (164 s, 174 s) | `make model`, commit `cacd36e` |
 
 ## Hand-off
@@ -76,26 +77,40 @@ the sign-off command. Paths are under `build/`.
 The chip's integration rules (clocks and their phase window, reset widths,
 power feed points, the keep-out and TopMetal2) are in `doc/integration.rst`.
 
+## Release 1.0
+
+| item | value |
+| --- | --- |
+| tag | `v1.0` |
+| build | run 021, `make signoff` from a fresh clone of `778c46d` in an empty `build/` |
+| sign-off | SIGNOFF PASS, 29 checks, `signoff/pending` empty (`runs/signoff.csv`) |
+| release bars | SIGNOFF PASS, 30 checks, at `6824781` on the same build |
+| timing models | written and checked at `6824781` on the same build (`make views check-liberty`), worst difference 18 ps |
+| files between `778c46d` and the tag | `flow/flow.mk` (the views rule), run records and documents |
+| record | `runs/021_release_rebuild.rst` |
+
+Not signed off with the release: the SRAMs' insides (black boxes in DRC and
+LVS), the kit's extra DRC rule sets and density, which the command leaves out
+at this size, and `LANES = 2`, which is not built. The specification lists
+these and the other known limitations.
+
 ## Status
 
-Closed: the specification and interface documents, the bit-exact model and
+Closed: release 1.0 (run 021), the specification and interface documents, the bit-exact model and
 its cases, the Murphi models of the ring protocol, the RTL with one lane, the
 testbench with the header-gap and csr_core benches, the constraints for func
 and shift, the flow from ORFS synthesis through the project's own stages to
 GDS with timing that matches sign-off's (run 018), the hand-off views and
 their checks, the sustained-workload report (`doc/workload.rst`), and
-`make signoff` from a clean checkout to the sign-off verdict (run 020). Run
-records are in `runs/`.
+`make signoff` from a clean checkout to SIGNOFF PASS (run 021). Run records
+are in `runs/`.
 
 Open:
 
-- hold at bank 1's SRAM `A_DIN[61]`, -7 ps at slow (run 020). The ECO
-  stage buffered that SRAM's clock pin after its hold repair and at the
-  SRAM's origin; commit `458a3d0` buffers it first and at the pin, and the
-  flow has not been rebuilt with it. Release 1.0 waits for that rebuild, so
-  no `v1.0` tag exists yet and the release bars have not been run on a
-  signed-off build;
-- 3,176 hold buffers in run 020, 1,601 of them on scan data. The chains are
+- run 021's `make signoff` ended with the sign-off command's SIGNOFF PASS
+  but failed its own timing-model check for want of the models (fixed in
+  `6824781` and passed on the same build, not yet repeated in one command);
+- 3,138 hold buffers in run 021, 1,603 of them on scan data. The chains are
   stitched by location, so 55% of consecutive scan flops hang on different
   clock branches, and an estimate finds 751 of those buffers needed once
   routed (`runs/022_scan_hold_and_bank_lead.rst`). A clock-aware stitch is
@@ -151,7 +166,7 @@ utilization, keep-out and layer checks, track use, the IR feed points against
 `signoff/lohr_ddp.power.toml`, the clock report and the hold buffers by group)
 and then `signoff run signoff/lohr_ddp.toml --record`, which writes
 `runs/signoff.csv`, and `make correlation`. It runs every step when one fails
-and names the failed ones at the end. Run 020 took 3 h 48 min at 12 threads
+and names the failed ones at the end. Run 021 took 3 h 27 min at 12 threads
 and 12 sign-off jobs. `make hold-report`, `make correlation` and
 `make workload` can be run alone.
 
