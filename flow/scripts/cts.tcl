@@ -7,6 +7,13 @@ read_sdc $::env(LOHR_SDC)
 source [file dirname [info script]]/parasitics.tcl
 lohr_set_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# The tree builder leaves some clock buffers off the rows, such as those it
+# puts on the top edge of the last row above the SRAMs of banks 3 and 4.
+# Legalizing moved them some 370 um, next to their sinks, only after the SRAM
+# taps below had been chosen on their old positions, and those two banks lost
+# about 0.45 ns of their lead. The tree is therefore legalized first.
+detailed_placement
 # The estimate leaves out nets of ideal clocks, so the clocks are propagated
 # first. Before, the tree's arrivals here lacked their wires, some 1.3 ns at
 # the slow corner, and both the register branch and the SRAM leads were set

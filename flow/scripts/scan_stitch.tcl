@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
       error "scan flop [$inst getName] is not clocked from core_clk or cfg_clk"
     }
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $domain $x $y]
+    lappend flops [list $inst $domain $x $y [[$inst findITerm CLK] getNet]]
   }
 }
 set total [llength $flops]
@@ -63,42 +63,67 @@ proc feeds_flops_only {inst} {
 }
 
 # Chains take vertical strips of equal flop count from west to east. Each
-# runs north through the west half of its strip and back south through the
-# east half, so that both ends lie near the south edge.
-set bin [expr {40 * [$block getDbUnitsPerMicron]}]
+# chain is ordered from its scan_in port by nearest neighbour, but stays on
+# the clock branch of the flop before it (the clock gate, or the ungated net
+# of its clock) while a flop of that branch lies within three times the
+# nearest distance plus 20 um. Consecutive flops on different branches see
+# the whole unshared clock path, with its derate, as hold skew; ordered by
+# location alone, 55% of the pairs crossed branches, and most scan hold
+# buffers sat on those pairs. cfg_clk flops lead, so each chain changes
+# domain at most once.
+set micron [$block getDbUnitsPerMicron]
+set branch_slack [expr {20 * $micron}]
+
+proc nearest_order {strip x y branch_slack} {
+  set order {}
+  set branch ""
+  foreach domain {cfg_clk core_clk} {
+    set left {}
+    foreach flop $strip {
+      if {[lindex $flop 1] eq $domain} {
+        lappend left $flop
+      }
+    }
+    while {[llength $left] > 0} {
+      set nearest -1
+      set nearest_distance 0
+      set same -1
+      set same_distance 0
+      set index 0
+      foreach flop $left {
+        set distance [expr {abs([lindex $flop 2] - $x) + abs([lindex $flop 3] - $y)}]
+        if {$nearest < 0 || $distance < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $distance
+        }
+        if {[lindex $flop 4] eq $branch && ($same < 0 || $distance < $same_distance)} {
+          set same $index
+          set same_distance $distance
+        }
+        incr index
+      }
+      if {$same >= 0 && $same_distance <= 3 * $nearest_distance + $branch_slack} {
+        set pick $same
+      } else {
+        set pick $nearest
+      }
+      set flop [lindex $left $pick]
+      set left [lreplace $left $pick $pick]
+      lappend order [lrange $flop 0 1]
+      lassign $flop - - x y branch
+    }
+  }
+  return $order
+}
+
 set flops [lsort -integer -index 2 $flops]
 set orders {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
   set strip [lrange $flops $first $last]
-  set half [expr {[llength $strip] / 2}]
-  set north {}
-  set south {}
-  foreach flop [lrange $strip 0 [expr {$half - 1}]] {
-    lassign $flop inst domain x y
-    set row [expr {$y / $bin}]
-    lappend north [list $inst $domain [expr {$row % 2 ? -$x : $x}] $row]
-  }
-  foreach flop [lrange $strip $half end] {
-    lassign $flop inst domain x y
-    set row [expr {$y / $bin}]
-    lappend south [list $inst $domain [expr {$row % 2 ? $x : -$x}] $row]
-  }
-  set north [lsort -integer -index 2 $north]
-  set north [lsort -integer -index 3 $north]
-  set south [lsort -integer -index 2 $south]
-  set south [lsort -integer -decreasing -index 3 $south]
-
-  # cfg_clk flops lead, so each chain changes domain at most once
-  set order {}
-  foreach domain {cfg_clk core_clk} {
-    foreach flop [concat $north $south] {
-      if {[lindex $flop 1] eq $domain} {
-        lappend order [lrange $flop 0 1]
-      }
-    }
-  }
+  set box [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0 ] getBBox]
+  set order [nearest_order $strip [$box xMin] [$box yMin] $branch_slack]
 
   # move the nearest flop that may end a chain to the tail
   set tail [expr {[llength $order] - 1}]
