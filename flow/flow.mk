@@ -8,10 +8,11 @@ LOHR_THREADS := 12
 export LOHR_ROOT LOHR_BUILD LOHR_SDC
 
 # Detailed routing starts only from a global route whose setup WNS at the slow
-# corner is above this limit, in ns. The global-route estimate reads about
-# 0.3 ns worse than the extraction after detailed routing, whose misses the
-# ECO repairs.
-LOHR_ROUTE_WNS_LIMIT ?= -0.5
+# corner is above this limit, in ns. On run 023, the extraction after detailed
+# routing read the 200 worst setup endpoints at slow of the global route 0.472
+# to 1.372 ns better (median 0.760 ns; FFT stage 1 endpoints 0.674 ns or
+# more), and the ECO repairs what is left.
+LOHR_ROUTE_WNS_LIMIT ?= -0.7
 export LOHR_ROUTE_WNS_LIMIT
 export FLOW_HOME ?= /opt/orfs/flow
 
