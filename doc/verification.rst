@@ -436,9 +436,10 @@ Release bars
 
 ``signoff run signoff/lohr_ddp.toml --release`` counts only the main
 testbench toward coverage and mutants, and leaves out the two extra benches.
-On run 021's signed-off build, at commit 6824781, it ended in SIGNOFF PASS
-with 30 checks: 98.9% of lines, 98.2% of branches, 28 of 30 mutants and 17
-of 20 in control logic. The survivors were 3, 13, 96, 98 and 109, which the
+On run 023's signed-off build, the release run at commit 4fb1dba (tag
+``v1.0``), it ended in SIGNOFF PASS with 30 checks: 98.9% of lines, 98.2% of
+branches, 28 of 30 mutants and 17 of 20 in control logic. Run 021's build
+at commit 6824781 gave the same figures. The survivors were 3, 13, 96, 98 and 109, which the
 section above explains. The figures below come from an earlier run of the
 same command.
 A release cannot be narrowed with ``--only``, so the whole command was run

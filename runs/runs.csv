@@ -25,3 +25,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,logic_cells,no
 021_release_rebuild,778c46d,final,0.069,0,0.055,0,0,,61098,make signoff from an empty build in a fresh clone with both ECO rounds; flow setup WNS on the scan_en paths that sign-off holds constant; flow hold equals sign-off on the worst 200 endpoints
 021_release_rebuild,778c46d,signoff,0.471,,0.054,,0,1529390,61098,SIGNOFF PASS with 29 checks; make signoff failed only check-liberty for want of the models (views rule fixed in 6824781, where make views check-liberty on the same build passed at 18 ps)
 021_release_rebuild,6824781,release,0.471,,0.054,,0,1529390,61098,signoff run --release on run 021's build: SIGNOFF PASS with 30 checks; main testbench alone 98.9% lines 98.2% branches 28 of 30 and 17 of 20 mutants
+023_release_run,4fb1dba,final,0.069,0,0.055,0,0,,61098,make signoff from an empty build in a fresh clone of the release commit; every flow figure as run 021
+023_release_run,4fb1dba,signoff,0.471,,0.054,,0,1529389,61098,make signoff exit 0: SIGNOFF PASS with 29 checks and every own check passed (timing models 18 ps); fast setup residual on output ports traced to the SDC helper's reference pin over two corners
+023_release_run,4fb1dba,release,0.471,,0.054,,0,1529389,61098,signoff run --release on run 023's build: SIGNOFF PASS with 30 checks; main testbench alone 98.9% lines 98.2% branches 28 of 30 and 17 of 20 mutants

@@ -13,49 +13,48 @@ It is one flat hard macro on IHP SG13G2, closed at 100 MHz on core_clk.
 orange, TopMetal1 in grey, SRAMs as their abstracts](doc/images/routed.png)
 
 The picture is the final database of run 021 (`make final-picture`, drawn
-by `flow/scripts/final_picture.py`).
+by `flow/scripts/final_picture.py`); run 023 drew the same file byte for byte.
 
-Release 1.0 is tagged `v1.0`. Its build is run 021: `make signoff` from a
-fresh clone of commit `778c46d` in an empty `build/`, both ECO rounds
-included, which ended in SIGNOFF PASS with 29 checks passed and
-`signoff/pending` empty. Of the project's own checks in the same command,
-only the timing-model check failed, because the views rule built no model,
-so `make signoff` exited naming that one failure. Commit `6824781` fixes that
-rule, and at that commit `make views check-liberty` on the same build wrote
-the models and passed. The release bars, `signoff run signoff/lohr_ddp.toml
---release` at `6824781` on the same build, ended in SIGNOFF PASS with 30
-checks. The tag is on the commit that records the release, whose design,
-constraints and flow files are those of `6824781`.
+Release 1.0 is tagged `v1.0`, on commit `4fb1dba`. Its release run is run
+023: `make signoff` from a fresh clone of `4fb1dba` in an empty `build/`,
+both ECO rounds included, which ended with exit status 0: SIGNOFF PASS with
+29 checks passed, `signoff/pending` empty, and every one of the project's own
+checks passed, the timing models included. The release bars, `signoff run
+signoff/lohr_ddp.toml --release` on the same build at the same commit, are
+given under Release 1.0 below. Run 021, at `778c46d`, had given the same
+figures, but its `make signoff` failed the timing-model check for want of
+the models, a fault of the views rule that `6824781` fixed.
 
 ## Targets and results
 
-Figures are from run 021 (`make signoff` at commit `778c46d`, from an empty
-`build/`) unless the last column names another run.
+Figures are from run 023 (`make signoff` at commit `4fb1dba`, the release,
+from an empty `build/`) unless the last column names another run. Run 021
+(commit `778c46d`) gave each of the same figures.
 
 | target | requirement | result | from |
 | --- | --- | --- | --- |
-| window time | at most 9,000 cycles | 8,339 cycles | signoff bench `test=workload`, run 021 |
+| window time | at most 9,000 cycles | 8,339 cycles | signoff bench `test=workload`, run 023 |
 | dropped echoes at 9 kHz | 0 | 0 | same run |
-| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,098 | signoff size, run 021 |
-| starting utilization | 46% | 46.0% at floorplan | `scripts/check_floorplan.py`, run 021 |
-| die area (frozen outline) | 5,793,700 to 5,799,600 um2 | 5,796,645 um2 (2,738.40 x 2,116.80 um, core 2,702.88 x 2,079.00 um) | signoff goals, run 021 |
-| setup, func and shift, every corner | no negative slack; aim +0.10 ns | met, +0.471 ns at slow | signoff slack, run 021 |
-| hold, func and shift, every corner | no negative slack; aim +0.05 ns | met, +0.054 ns at fast and +0.159 ns at slow | signoff slack, run 021 |
-| clock-pin slew at typical | at most 150 ps | 93 ps | signoff clocks, run 021 |
-| slew and capacitance | Liberty limits | met | signoff electrical, run 021 |
-| port registers near the mean clock arrival | within 500 ps | met (0.261 ns) | signoff clocks, run 021 |
-| detailed routing, antennas | no violation | none | signoff routing and antenna, run 021 |
-| static IR drop | at most 3% per rail | 0.20% (2.34 mV) | signoff ir, run 021 |
-| LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 021 |
-| DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules and density not run) | signoff drc, run 021 |
-| router-region track use, Metal2 to Metal5 | at most 90% | 85.3% Metal2, 76.3% Metal3, 42.4% Metal4, 32.1% Metal5 | `flow/scripts/track_use.tcl`, run 021 |
-| flow timing against sign-off | worst 200 endpoints within 20 ps | setup at slow 199 of 200 (largest difference 51 ps), hold all 200 at slow and fast; setup at fast 20 to 22 ps apart on output ports with 3.4 ns of slack | `make correlation`, run 021 |
-| line and branch coverage | 90% | 98.9% lines, 98.2% branches (main testbench alone) | signoff coverage, run 021 and its release bars |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; 28 of 30 and 17 of 20 by the main testbench alone | signoff mutants, run 021; release bars on run 021's build |
-| equivalence, gate-level bench | pass | pass (rtl rests 6 of 33,931 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 021 |
-| abstract | die size, pins, keep-out open | 6 of 6 | `make check-lef`, run 021 |
-| timing models | every port within 25 ps of flat timing | 18 ps, late and early models at slow, typical and fast | `make check-liberty` at commit `6824781` on run 021's build |
-| power at the workload's activity | reported | 61.80 mW at typical | signoff power, run 021 |
+| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,098 | signoff size, run 023 |
+| starting utilization | 46% | 46.0% at floorplan | `scripts/check_floorplan.py`, run 023 |
+| die area (frozen outline) | 5,793,700 to 5,799,600 um2 | 5,796,645 um2 (2,738.40 x 2,116.80 um, core 2,702.88 x 2,079.00 um) | signoff goals, run 023 |
+| setup, func and shift, every corner | no negative slack; aim +0.10 ns | met, +0.471 ns at slow | signoff slack, run 023 |
+| hold, func and shift, every corner | no negative slack; aim +0.05 ns | met, +0.054 ns at fast and +0.159 ns at slow | signoff slack, run 023 |
+| clock-pin slew at typical | at most 150 ps | 93 ps | signoff clocks, run 023 |
+| slew and capacitance | Liberty limits | met | signoff electrical, run 023 |
+| port registers near the mean clock arrival | within 500 ps | met (0.261 ns) | signoff clocks, run 023 |
+| detailed routing, antennas | no violation | none | signoff routing and antenna, run 023 |
+| static IR drop | at most 3% per rail | 0.20% (2.34 mV) | signoff ir, run 023 |
+| LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 023 |
+| DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules and density not run) | signoff drc, run 023 |
+| router-region track use, Metal2 to Metal5 | at most 90% | 85.3% Metal2, 76.3% Metal3, 42.4% Metal4, 32.1% Metal5 | `flow/scripts/track_use.tcl`, run 023 |
+| flow timing against sign-off | worst 200 endpoints within 20 ps | setup at slow 199 of 200 (largest difference 51 ps), hold all 200 at slow and fast; setup at fast 20 to 22 ps apart on output ports with 3.4 ns of slack, because the flow loads both corners and the SDC helper then picks another reference clock pin (`runs/023_release_run.rst`) | `make correlation`, run 023 |
+| line and branch coverage | 90% | 98.9% lines, 98.2% branches (main testbench alone) | signoff coverage, run 023 and its release bars |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; 28 of 30 and 17 of 20 by the main testbench alone | signoff mutants, run 023; release bars on run 023's build |
+| equivalence, gate-level bench | pass | pass (rtl rests 6 of 33,931 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 023 |
+| abstract | die size, pins, keep-out open | 6 of 6 | `make check-lef`, run 023 |
+| timing models | every port within 25 ps of flat timing | 18 ps, late and early models at slow, typical and fast | `make check-liberty` in run 023 |
+| power at the workload's activity | reported | 61.80 mW at typical | signoff power, run 023 |
 | ring protocol models | no error, under 5 minutes | both pass (164 s, 174 s) | `make model`, commit `cacd36e` |
 
 ## Hand-off
@@ -81,13 +80,12 @@ power feed points, the keep-out and TopMetal2) are in `doc/integration.rst`.
 
 | item | value |
 | --- | --- |
-| tag | `v1.0` |
-| build | run 021, `make signoff` from a fresh clone of `778c46d` in an empty `build/` |
+| tag | `v1.0`, commit `4fb1dba` |
+| release run | run 023, `make signoff` from a fresh clone of `4fb1dba` in an empty `build/`, exit status 0 |
 | sign-off | SIGNOFF PASS, 29 checks, `signoff/pending` empty (`runs/signoff.csv`) |
-| release bars | SIGNOFF PASS, 30 checks, at `6824781` on the same build |
-| timing models | written and checked at `6824781` on the same build (`make views check-liberty`), worst difference 18 ps |
-| files between `778c46d` and the tag | `flow/flow.mk` (the views rule), run records and documents |
-| record | `runs/021_release_rebuild.rst` |
+| own checks | all passed in the same command: abstract, timing models (18 ps), four-state, scan shift, floorplan, track use, IR feed points, clock report, hold report, correlation |
+| release bars | SIGNOFF PASS, 30 checks, on the same build at `4fb1dba`: main testbench alone 98.9% lines, 98.2% branches, 28 of 30 mutants, 17 of 20 in control logic |
+| record | `runs/023_release_run.rst`; run 021 (`runs/021_release_rebuild.rst`) gave the same figures at `778c46d` |
 
 Not signed off with the release: the SRAMs' insides (black boxes in DRC and
 LVS), the kit's extra DRC rule sets and density, which the command leaves out
@@ -96,20 +94,22 @@ these and the other known limitations.
 
 ## Status
 
-Closed: release 1.0 (run 021), the specification and interface documents, the bit-exact model and
+Closed: release 1.0 (run 023), the specification and interface documents, the bit-exact model and
 its cases, the Murphi models of the ring protocol, the RTL with one lane, the
 testbench with the header-gap and csr_core benches, the constraints for func
 and shift, the flow from ORFS synthesis through the project's own stages to
 GDS with timing that matches sign-off's (run 018), the hand-off views and
 their checks, the sustained-workload report (`doc/workload.rst`), and
-`make signoff` from a clean checkout to SIGNOFF PASS (run 021). Run records
-are in `runs/`.
+`make signoff` from a clean checkout to SIGNOFF PASS with every own check
+passed (run 023). Run records are in `runs/`.
 
 Open:
 
-- run 021's `make signoff` ended with the sign-off command's SIGNOFF PASS
-  but failed its own timing-model check for want of the models (fixed in
-  `6824781` and passed on the same build, not yet repeated in one command);
+- the flow after the release differs from `v1.0` in the scan chain order,
+  the tree stage's legalization before the SRAM taps (commit `72466f7`) and
+  the global-route limit (commit `a871fdf`). Its `make signoff`, run 024,
+  had not ended at this commit (`runs/024_clock_aware_scan_and_tree_legalization.rst`
+  is written as it goes);
 - 3,138 hold buffers in run 021, 1,603 of them on scan data. The chains are
   stitched by location, so 55% of consecutive scan flops hang on different
   clock branches, and an estimate finds 751 of those buffers needed once
@@ -167,7 +167,8 @@ utilization, keep-out and layer checks, track use, the IR feed points against
 and then `signoff run signoff/lohr_ddp.toml --record`, which writes
 `runs/signoff.csv`, and `make correlation`. It runs every step when one fails
 and names the failed ones at the end. Run 021 took 3 h 27 min at 12 threads
-and 12 sign-off jobs. `make hold-report`, `make correlation` and
+and 12 sign-off jobs; run 023 took 2 h 23 min on a faster machine of the same
+kind. `make hold-report`, `make correlation` and
 `make workload` can be run alone.
 
 `build/` holds every result and is not committed; every stage reruns when the
