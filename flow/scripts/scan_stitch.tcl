@@ -125,10 +125,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set box [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0 ] getBBox]
   set order [nearest_order $strip [$box xMin] [$box yMin] $branch_slack]
 
-  # move the nearest flop that may end a chain to the tail
+  # The tail drives scan_out, a port that sign-off holds to the mean clock
+  # arrival within 0.5 ns. It is therefore taken from the ungated clock net,
+  # whose branch the tree stage balances to that mean (run 024: 629 such
+  # registers within 0.18 ns of it at slow), and never from a flop that may
+  # be a synchronizer's first stage. The nearest such flop to the end moves
+  # to the tail. Ordered to the end of a strip, run 024's chain 1 ended in
+  # the slice of bank 4, 0.69 ns before the mean.
   set tail [expr {[llength $order] - 1}]
   set index $tail
-  while {$index >= 0 && [feeds_flops_only [lindex $order $index 0]]} {
+  while {$index >= 0 && ([feeds_flops_only [lindex $order $index 0]]
+      || [llength [[[[lindex $order $index 0] findITerm CLK] getNet] getBTerms]] == 0)} {
     incr index -1
   }
   if {$index < 0} {
