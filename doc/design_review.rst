@@ -216,12 +216,15 @@ Three held there. DR-12 and DR-13 are fixed in ``ring_ctrl`` and DR-14 in
        taps on those arrivals, so no bank kept the planned lead and the SRAM
        input groups took 778 buffers.
      - moderate
-     - fixed for the SRAM inputs, open for scan data. The tree stage
-       propagates the clocks before it estimates, and each SRAM takes its
-       clock from the point of its branch that gives the lead, derived in
-       the specification (0.85 ns at slow). Scan data needs its buffers
-       because the chains, stitched by location, cross clock branches on
-       55% of their hops (run 022). A clock-aware stitch is not built.
+     - fixed for the SRAM inputs in release 1.0, and for scan data and
+       banks 3 and 4 in the flow after it, which is not yet signed off. The
+       tree stage propagates the clocks before it estimates, and each SRAM
+       takes its clock from the point of its branch that gives the lead,
+       derived in the specification (0.85 ns at slow). Scan data needed its
+       buffers because the chains, stitched by location, crossed clock
+       branches on 55% of their hops (run 022). Commit 72466f7 orders each
+       chain along the clock branch of the flop before it, and legalizes the
+       tree before the SRAM taps are chosen.
      - runs 018 and 019 (groups and leads at the tree stage). Run 020:
        3,176 hold buffers, 375 of them at SRAM inputs (778 in run 017), but
        the ECO buffered the clock pins of banks 0 and 1 after their hold
@@ -230,3 +233,8 @@ Three held there. DR-12 and DR-13 are fixed in ``ring_ctrl`` and DR-14 in
        inputs, hold +0.054 ns at fast. Scan data keeps 1,603. Banks 3 and 4
        keep 0.46 to 0.48 ns of lead, because the tree stage times its taps
        before the clock buffers above those SRAMs are legalized (run 022).
+       Run 023 (release 1.0) repeats run 021's figures. Run 024 (a871fdf):
+       1,862 hold buffers, 527 on scan data and 86 at SRAM inputs, every bank
+       0.78 to 1.01 ns ahead, hold +0.060 ns at fast, but sign-off's port
+       skew failed on a chain tail in bank 4's slice (0.688 ns), which commit
+       7c6e678 moves to an ungated flop (run 025).
