@@ -190,8 +190,13 @@ checks passed on it.
      - 4.557 m
      - 4.518 m
 
-The clock slew at typical rose from 93 to 110 ps (limit 150 ps); this was
-not traced.
+The clock slew at typical rose from 93 to 110 ps (limit 150 ps). The pin
+is ``u_fft/u_stage1.delay_line[2][26]``, which hangs directly on
+``net18442``: a net that runs from (829, 1232) to (1414, 1678) um, driven by
+the long-wire clock buffer ``wire18448``, and that also feeds a leaf buffer,
+two ``clock_edge_buffer`` cells of ``u_fft`` and three antenna diodes (read
+from the final database). Why the flop sits on that net, and not behind a
+leaf buffer, was not traced.
 
 .. list-table:: SRAM clock lead at slow / fast, ns, final database (clock report)
    :header-rows: 1
