@@ -115,8 +115,10 @@ Open:
   had 0.48 and 0.46), with setup +0.459 ns and hold +0.060 ns, but failed
   one sign-off item: port skew 0.688 ns (at most 0.5) on `scan_out[1]`,
   whose chain ended in bank 4's slice. Commit `7c6e678` ends each chain on
-  an ungated flop; its `make signoff` from an empty build, run 025, had not
-  ended at this commit (`runs/024_clock_aware_scan_and_tree_legalization.rst`);
+  an ungated flop; its `make signoff` from an empty build, run 025, had
+  routed without violation (setup +0.355 ns before the ECO) but not ended at
+  this commit (`runs/024_clock_aware_scan_and_tree_legalization.rst`,
+  `runs/025_scan_tail_rebuild.rst`);
 - in release 1.0, 3,138 hold buffers, 1,603 of them on scan data, because
   the chains were stitched by location, and banks 3 and 4 keep 0.46 to 0.48
   ns of the 0.85 ns SRAM lead at slow, because the tree stage timed its taps
