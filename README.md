@@ -105,25 +105,23 @@ passed (run 023). Run records are in `runs/`.
 
 Open:
 
-- the flow after the release is not signed off. Commit `72466f7` orders
-  each scan chain along the clock branch of the flop before it (55% to 25%
-  of consecutive flops on different clock nets) and legalizes the clock
-  tree before the SRAM taps are chosen; `a871fdf` lets detailed routing
-  start from -0.7 ns at global route. Run 024 at `a871fdf` cut the hold
-  buffers from 3,138 to 1,862 (scan data 1,603 to 527, SRAM inputs 337 to
-  86), gave every bank 0.78 to 1.01 ns of SRAM lead at slow (banks 3 and 4
-  had 0.48 and 0.46), with setup +0.459 ns and hold +0.060 ns, but failed
-  one sign-off item: port skew 0.688 ns (at most 0.5) on `scan_out[1]`,
-  whose chain ended in bank 4's slice. Commit `7c6e678` ends each chain on
-  an ungated flop; its `make signoff` from an empty build, run 025, had
-  routed without violation (setup +0.355 ns before the ECO) but not ended at
-  this commit (`runs/024_clock_aware_scan_and_tree_legalization.rst`,
-  `runs/025_scan_tail_rebuild.rst`);
+- the flow after the release is signed off by run 025, not released.
+  Commit `72466f7` orders each scan chain along the clock branch of the
+  flop before it (55% to 25% of consecutive flops on different clock nets)
+  and legalizes the clock tree before the SRAM taps are chosen; `a871fdf`
+  lets detailed routing start from -0.7 ns at global route; `7c6e678` ends
+  each chain on an ungated flop, after run 024 failed sign-off's port skew
+  (0.688 ns on `scan_out[1]`, whose chain ended in bank 4's slice). Run 025,
+  `make signoff` from an empty build at `7c6e678`, ended with exit status 0
+  and SIGNOFF PASS: 1,879 hold buffers (scan data 496, SRAM inputs 116),
+  every bank 0.78 to 1.03 ns of SRAM lead at slow, setup +0.343 ns and hold
+  +0.057 ns. Its setup correlation at slow is 174 ps at worst (13 of 200
+  endpoints over 20 ps), not traced (`runs/025_scan_tail_rebuild.rst`);
 - in release 1.0, 3,138 hold buffers, 1,603 of them on scan data, because
   the chains were stitched by location, and banks 3 and 4 keep 0.46 to 0.48
   ns of the 0.85 ns SRAM lead at slow, because the tree stage timed its taps
   before the clock buffers above those SRAMs were legalized (run 022). Hold
-  is met; the flow after the release removes both causes (run 024);
+  is met; the flow after the release removes both causes (runs 024, 025);
 - DRC ran without the kit's extra rule sets and without the density check,
   which the command leaves out at this size, and the SRAMs are black boxes;
 - `LANES = 2` is not implemented and stops elaboration (one lane was chosen at
