@@ -217,7 +217,8 @@ Three held there. DR-12 and DR-13 are fixed in ``ring_ctrl`` and DR-14 in
        input groups took 778 buffers.
      - moderate
      - fixed for the SRAM inputs in release 1.0, and for scan data and
-       banks 3 and 4 in the flow after it, which is not yet signed off. The
+       banks 3 and 4 in the flow after it, signed off by run 025 and not
+       released. The
        tree stage propagates the clocks before it estimates, and each SRAM
        takes its clock from the point of its branch that gives the lead,
        derived in the specification (0.85 ns at slow). Scan data needed its
@@ -237,4 +238,6 @@ Three held there. DR-12 and DR-13 are fixed in ``ring_ctrl`` and DR-14 in
        1,862 hold buffers, 527 on scan data and 86 at SRAM inputs, every bank
        0.78 to 1.01 ns ahead, hold +0.060 ns at fast, but sign-off's port
        skew failed on a chain tail in bank 4's slice (0.688 ns), which commit
-       7c6e678 moves to an ungated flop (run 025).
+       7c6e678 moves to an ungated flop. Run 025 (7c6e678, ``make signoff``
+       from an empty build): SIGNOFF PASS, 1,879 hold buffers, 496 on scan
+       data, every bank 0.78 to 1.03 ns ahead, hold +0.057 ns at fast.

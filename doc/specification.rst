@@ -709,11 +709,12 @@ Known limitations
        between clock branches, where the derate on the unshared clock path
        needs delay. The tree stage repairs them on estimated arrivals. The
        flow after the release orders the chains along clock branches (527
-       scan hold buffers in run 024); that flow is not yet signed off.
+       scan hold buffers in run 024, 496 in run 025, whose ``make signoff``
+       ended in SIGNOFF PASS); that flow is not released.
    * - The SRAMs of banks 3 and 4 are clocked 0.46 to 0.48 ns ahead of their
        slices at slow, where the clock plan aims at 0.85 ns
      - The tree stage sets their taps before the clock buffers left above
        those SRAMs are legalized. Their inputs take about 170 hold buffers
        in place of the lead. Hold is met. The flow after the release
-       legalizes first (0.952 and 0.937 ns in run 024); that flow is not yet
-       signed off.
+       legalizes first (0.958 and 0.839 ns in run 025, which ended in SIGNOFF
+       PASS); that flow is not released.
