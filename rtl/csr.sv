@@ -61,11 +61,14 @@ module csr (
     WRITE_ACCEPT,
     READ_ACCEPT,
     CORE_WAIT,
+    CORE_CHECK,
+    CORE_CONFIRM,
     WRITE_RESPONSE,
     READ_RESPONSE
   } state_t;
 
   state_t      state;
+  state_t      state_next;
   logic [1:0]  ready_stage;
   logic        core_ready_sync;
   logic [9:0]  write_word;
@@ -97,14 +100,10 @@ module csr (
   logic        rdata_clk;
 
   // core ready synchronizer
-  // cleared from clear_n as well, because issue and finish feed the request
-  // and must hold still when rst_n falls
+  // no reset, because the flag belongs to the core domain, and a cfg reset
+  // alone must not refuse the first access after it
   always_ff @(posedge clk) begin
-    if (!clear_n) begin
-      ready_stage <= 2'b00;
-    end else begin
-      ready_stage <= {ready_stage[0], core_ready};
-    end
+    ready_stage <= {ready_stage[0], core_ready};
   end
 
   assign core_ready_sync = ready_stage[1];
@@ -141,7 +140,12 @@ module csr (
   assign issue = ((state == WRITE_ACCEPT) & (write_word == RING_WRITE) & core_ready_sync)
                | ((state == READ_ACCEPT) & read_core & (read_word != RING_WRITE) & core_ready_sync);
   assign response_match = response_valid & (response_seq == request_seq);
-  assign finish = (state == CORE_WAIT) & (response_match | ~core_ready_sync);
+
+  // A response is taken two cycles after it arrives. A core reset that fell
+  // before csr_core registered the response has reached core_ready_sync by
+  // then, so a response that the reset may have split completes with SLVERR.
+  assign finish = (state == CORE_CONFIRM)
+                | (((state == CORE_WAIT) | (state == CORE_CHECK)) & ~core_ready_sync);
 
   // csr_core reads the request on core_clk, so it clears from clear_n, which
   // asserts on a cfg_clk edge, and never from rst_n
@@ -174,86 +178,118 @@ module csr (
   end
 
   // transaction state
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (rst_n & s_axil_awvalid & s_axil_wvalid) begin
+          state_next = WRITE_ACCEPT;
+        end else if (rst_n & s_axil_arvalid & ~s_axil_awvalid & ~s_axil_wvalid) begin
+          state_next = READ_ACCEPT;
+        end
+      end
+
+      WRITE_ACCEPT: begin
+        if (issue) begin
+          state_next = CORE_WAIT;
+        end else begin
+          state_next = WRITE_RESPONSE;
+        end
+      end
+
+      READ_ACCEPT: begin
+        if (issue) begin
+          state_next = CORE_WAIT;
+        end else begin
+          state_next = READ_RESPONSE;
+        end
+      end
+
+      CORE_WAIT, CORE_CHECK, CORE_CONFIRM: begin
+        if (finish & access_write) begin
+          state_next = WRITE_RESPONSE;
+        end else if (finish) begin
+          state_next = READ_RESPONSE;
+        end else if (state == CORE_CHECK) begin
+          state_next = CORE_CONFIRM;
+        end else if (response_match) begin
+          state_next = CORE_CHECK;
+        end
+      end
+
+      WRITE_RESPONSE: begin
+        if (s_axil_bready) begin
+          state_next = IDLE;
+        end
+      end
+
+      READ_RESPONSE: begin
+        if (s_axil_rready) begin
+          state_next = IDLE;
+        end
+      end
+
+      default: state_next = IDLE;
+    endcase
+  end
+
+  // The state feeds issue and finish into the request registers, so it
+  // clears from clear_n like them. The handshake outputs are flops on rst_n,
+  // so that the port shows nothing from the moment the reset falls. The two
+  // synchronizers can release one edge apart, so the state leaves IDLE only
+  // with rst_n high, and the outputs load only with clear_n high.
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       state <= IDLE;
-      s_axil_bresp <= OKAY;
-      s_axil_rresp <= OKAY;
       access_write <= 1'b0;
       access_ring_read <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (s_axil_awvalid & s_axil_wvalid) begin
-            state <= WRITE_ACCEPT;
-          end else if (s_axil_arvalid & ~s_axil_awvalid & ~s_axil_wvalid) begin
-            state <= READ_ACCEPT;
-          end
-        end
-
-        WRITE_ACCEPT: begin
-          access_write <= 1'b1;
-          access_ring_read <= 1'b0;
-          if (issue) begin
-            state <= CORE_WAIT;
-          end else begin
-            state <= WRITE_RESPONSE;
-            s_axil_bresp <= (write_local | (write_core & core_ready_sync)) ? OKAY : SLVERR;
-          end
-        end
-
-        READ_ACCEPT: begin
-          access_write <= 1'b0;
-          access_ring_read <= read_word == RING_READ;
-          if (issue) begin
-            state <= CORE_WAIT;
-          end else begin
-            state <= READ_RESPONSE;
-            s_axil_rresp <= (read_local | (read_core & core_ready_sync)) ? OKAY : SLVERR;
-          end
-        end
-
-        CORE_WAIT: begin
-          if (finish) begin
-            if (access_write) begin
-              state <= WRITE_RESPONSE;
-            end else begin
-              state <= READ_RESPONSE;
-            end
-            if (response_match & ~response_error & core_ready_sync) begin
-              s_axil_bresp <= OKAY;
-              s_axil_rresp <= OKAY;
-            end else begin
-              s_axil_bresp <= SLVERR;
-              s_axil_rresp <= SLVERR;
-            end
-          end
-        end
-
-        WRITE_RESPONSE: begin
-          if (s_axil_bready) begin
-            state <= IDLE;
-          end
-        end
-
-        READ_RESPONSE: begin
-          if (s_axil_rready) begin
-            state <= IDLE;
-          end
-        end
-
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= state_next;
+      if (state == WRITE_ACCEPT) begin
+        access_write <= 1'b1;
+        access_ring_read <= 1'b0;
+      end else if (state == READ_ACCEPT) begin
+        access_write <= 1'b0;
+        access_ring_read <= read_word == RING_READ;
+      end
     end
   end
 
-  assign s_axil_awready = state == WRITE_ACCEPT;
-  assign s_axil_wready = state == WRITE_ACCEPT;
-  assign s_axil_arready = state == READ_ACCEPT;
-  assign s_axil_bvalid = state == WRITE_RESPONSE;
-  assign s_axil_rvalid = state == READ_RESPONSE;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axil_awready <= 1'b0;
+      s_axil_wready <= 1'b0;
+      s_axil_arready <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+    end else begin
+      s_axil_awready <= clear_n & (state_next == WRITE_ACCEPT);
+      s_axil_wready <= clear_n & (state_next == WRITE_ACCEPT);
+      s_axil_arready <= clear_n & (state_next == READ_ACCEPT);
+      s_axil_bvalid <= clear_n & (state_next == WRITE_RESPONSE);
+      s_axil_rvalid <= clear_n & (state_next == READ_RESPONSE);
+    end
+  end
+
+  // response codes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axil_bresp <= OKAY;
+      s_axil_rresp <= OKAY;
+    end else if ((state == WRITE_ACCEPT) & ~issue) begin
+      s_axil_bresp <= (write_local | (write_core & core_ready_sync)) ? OKAY : SLVERR;
+    end else if ((state == READ_ACCEPT) & ~issue) begin
+      s_axil_rresp <= (read_local | (read_core & core_ready_sync)) ? OKAY : SLVERR;
+    end else if (finish) begin
+      if (response_match & ~response_error & core_ready_sync) begin
+        s_axil_bresp <= OKAY;
+        s_axil_rresp <= OKAY;
+      end else begin
+        s_axil_bresp <= SLVERR;
+        s_axil_rresp <= SLVERR;
+      end
+    end
+  end
 
   // register file
   clock_gate u_scratch_gate (

@@ -62,6 +62,7 @@ module csr_core (
   logic        ring_finished;
   logic        access_read;
   logic        ring_idle_stage;
+  logic        accepting;
   logic        load_response;
   logic [63:0] response_next;
   logic        ring_clk;
@@ -94,13 +95,23 @@ module csr_core (
   end
 
   // request decode
-  // nothing is accepted once the core is in reset, since the response
-  // registers still run until clear_n arrives
-  assign accept = (state == IDLE) & request_valid & core_ready;
+  // Every input of the response registers and of their clock gate comes from
+  // a register that clears from clear_n, so a reset changes them only on an
+  // edge. accepting is therefore a copy of the ready flag on clear_n, and the
+  // ring test state is the one that csr sees.
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      accepting <= 1'b0;
+    end else begin
+      accepting <= 1'b1;
+    end
+  end
+
+  assign accept = (state == IDLE) & request_valid & accepting;
   assign ring_write = request_write & (request_index == RING_WRITE);
   assign ring_read = ~request_write & (request_index == RING_READ);
   assign counter_read = ~request_write & (request_index[5:4] == 2'b10) & (request_index[3:0] <= 4'd9);
-  assign ring_refused = ~ring_idle | (ring_address[12:10] > LAST_BANK);
+  assign ring_refused = ~core_ring_idle | (ring_address[12:10] > LAST_BANK);
   assign start_write = accept & ring_write & ~ring_refused;
   assign start_read = accept & ring_read & ~ring_refused;
   assign ring_finished = (state == RING_WAIT) & (access_read ? read1_data_valid : test_write_done);
@@ -161,8 +172,8 @@ module csr_core (
   end
 
   // ring access
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       read1_valid <= 1'b0;
       test_write_valid <= 1'b0;
     end else begin
@@ -213,21 +224,23 @@ module csr_core (
   end
 
   // event counters
+  // cleared from clear_n, with the gates open for it, because they feed the
+  // response data
   assign count_enable = {echo_discarded, echo_truncated, window_done, event_window_opened, event_resync,
                          event_locked, event_dropped | event_locked, event_accepted};
 
   for (genvar n = 0; n < COUNTERS; n++) begin : gen_counter
     clock_gate u_count_gate (
       .clk        (clk),
-      .enable     (count_enable[n]),
+      .enable     (count_enable[n] | ~clear_n),
       .test_enable(scan_en),
       .gated_clk  (count_clk[n])
     );
 
     logic [15:0] value;
 
-    always_ff @(posedge count_clk[n] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge count_clk[n]) begin
+      if (!clear_n) begin
         value <= 16'd0;
       end else begin
         value <= value + 16'd1;
@@ -277,13 +290,13 @@ module csr_core (
 
   clock_gate u_cycles_gate (
     .clk        (clk),
-    .enable     (window_done),
+    .enable     (window_done | ~clear_n),
     .test_enable(scan_en),
     .gated_clk  (cycles_clk)
   );
 
-  always_ff @(posedge cycles_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge cycles_clk) begin
+    if (!clear_n) begin
       window_cycles <= 32'd0;
     end else begin
       window_cycles <= finished_cycles;
@@ -292,13 +305,13 @@ module csr_core (
 
   clock_gate u_cycles_max_gate (
     .clk        (clk),
-    .enable     (window_done & (finished_cycles > window_cycles_max)),
+    .enable     ((window_done & (finished_cycles > window_cycles_max)) | ~clear_n),
     .test_enable(scan_en),
     .gated_clk  (cycles_max_clk)
   );
 
-  always_ff @(posedge cycles_max_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge cycles_max_clk) begin
+    if (!clear_n) begin
       window_cycles_max <= 32'd0;
     end else begin
       window_cycles_max <= finished_cycles;

@@ -238,6 +238,7 @@ module lohr_ddp #(
   ring_router u_ring_router (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .clear_n         (core_clear_n),
     .scan_en         (scan_en),
     .word_valid      (word_valid),
     .word_data       (word_data),

@@ -333,7 +333,17 @@ module ring_ctrl (
     end
   end
 
-  // decision, events and ring test
+  // ring test copies
+  // never reset, because CONTROL.RING_TEST is a cfg register that a core reset
+  // leaves set, and the first header after the release must already be
+  // discarded
+  always_ff @(posedge clk) begin
+    test_active <= ring_test;
+    ring_test_q <= test_active;
+    discard_echoes <= test_active;
+  end
+
+  // decision, events and ring idle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decision_valid <= 1'b0;
@@ -344,9 +354,6 @@ module ring_ctrl (
       event_locked <= 1'b0;
       event_resync <= 1'b0;
       event_window_opened <= 1'b0;
-      test_active <= 1'b0;
-      ring_test_q <= 1'b0;
-      discard_echoes <= 1'b0;
       ring_idle <= 1'b0;
     end else begin
       decision_valid <= header_valid;
@@ -357,9 +364,6 @@ module ring_ctrl (
       event_locked <= header_valid & locked;
       event_resync <= header_resync;
       event_window_opened <= open_window;
-      test_active <= ring_test;
-      ring_test_q <= test_active;
-      discard_echoes <= test_active;
       ring_idle <= test_active & (ring_idle | (discard_echoes & !header_valid & !decision_valid & !demux_busy & !align_busy & write_idle & xform_idle & !running));
     end
   end

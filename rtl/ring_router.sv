@@ -1,6 +1,7 @@
 module ring_router (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear_n,
   input  logic        scan_en,
   input  logic        word_valid,
   input  logic [63:0] word_data,
@@ -183,11 +184,9 @@ module ring_router (
     if (!rst_n) begin
       write_done <= 1'b0;
       write_done_slot <= 7'd0;
-      test_write_done <= 1'b0;
       write_issued <= 1'b0;
     end else begin
       write_done <= fifo_pop & fifo_last[fifo_head] & !fifo_test[fifo_head];
-      test_write_done <= fifo_pop & fifo_test[fifo_head];
       write_issued <= fifo_pop;
       if (fifo_pop)
         write_done_slot <= fifo_slot[fifo_head];
@@ -195,6 +194,16 @@ module ring_router (
   end
 
   assign write_idle = !head_valid & !write_issued;
+
+  // port 1 serves csr_core, whose response registers csr reads, so its
+  // tracking clears from clear_n and changes only on an edge
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      test_write_done <= 1'b0;
+    end else begin
+      test_write_done <= fifo_pop & fifo_test[fifo_head];
+    end
+  end
 
   // read port tracking through slice registers and sram
   logic [2:0] port0_valid;
@@ -205,19 +214,25 @@ module ring_router (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port0_valid <= 3'd0;
-      port1_valid <= 3'd0;
       port0_bank[0] <= 3'd0;
       port0_bank[1] <= 3'd0;
       port0_bank[2] <= 3'd0;
+    end else begin
+      port0_valid <= {port0_valid[1:0], read0_valid};
+      port0_bank[0] <= read0_bank;
+      port0_bank[1] <= port0_bank[0];
+      port0_bank[2] <= port0_bank[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      port1_valid <= 3'd0;
       port1_bank[0] <= 3'd0;
       port1_bank[1] <= 3'd0;
       port1_bank[2] <= 3'd0;
     end else begin
-      port0_valid <= {port0_valid[1:0], read0_valid};
       port1_valid <= {port1_valid[1:0], read1_valid};
-      port0_bank[0] <= read0_bank;
-      port0_bank[1] <= port0_bank[0];
-      port0_bank[2] <= port0_bank[1];
       port1_bank[0] <= read1_bank;
       port1_bank[1] <= port1_bank[0];
       port1_bank[2] <= port1_bank[1];
@@ -266,9 +281,15 @@ module ring_router (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read0_data_valid <= 1'b0;
-      read1_data_valid <= 1'b0;
     end else begin
       read0_data_valid <= port0_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      read1_data_valid <= 1'b0;
+    end else begin
       read1_data_valid <= port1_valid[2];
     end
   end

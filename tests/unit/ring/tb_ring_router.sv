@@ -32,6 +32,7 @@ module tb_ring_router;
   ring_router u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .clear_n(rst_n),
     .scan_en(1'b0),
     .word_valid(word_valid),
     .word_data(word_data),
