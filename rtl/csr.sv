@@ -83,6 +83,8 @@ module csr (
   logic        issue;
   logic        response_match;
   logic        finish;
+  logic        response_ok;
+  logic        finish_ok;
   logic        access_write;
   logic        access_ring_read;
   logic [31:0] scratch;
@@ -141,11 +143,13 @@ module csr (
                | ((state == READ_ACCEPT) & read_core & (read_word != RING_WRITE) & core_ready_sync);
   assign response_match = response_valid & (response_seq == request_seq);
 
-  // A response is taken two cycles after it arrives. A core reset that fell
-  // before csr_core registered the response has reached core_ready_sync by
-  // then, so a response that the reset may have split completes with SLVERR.
+  // A response is taken when it arrives and completes two cycles later. A
+  // core reset that fell before csr_core registered the response has reached
+  // core_ready_sync by then, so a response that the reset may have split
+  // completes with SLVERR. response_data holds still until the request falls.
   assign finish = (state == CORE_CONFIRM)
                 | (((state == CORE_WAIT) | (state == CORE_CHECK)) & ~core_ready_sync);
+  assign finish_ok = (state == CORE_CONFIRM) & response_ok & core_ready_sync;
 
   // csr_core reads the request on core_clk, so it clears from clear_n, which
   // asserts on a cfg_clk edge, and never from rst_n
@@ -243,8 +247,12 @@ module csr (
       state <= IDLE;
       access_write <= 1'b0;
       access_ring_read <= 1'b0;
+      response_ok <= 1'b0;
     end else begin
       state <= state_next;
+      if ((state == CORE_WAIT) & response_match) begin
+        response_ok <= ~response_error;
+      end
       if (state == WRITE_ACCEPT) begin
         access_write <= 1'b1;
         access_ring_read <= 1'b0;
@@ -281,7 +289,7 @@ module csr (
     end else if ((state == READ_ACCEPT) & ~issue) begin
       s_axil_rresp <= (read_local | (read_core & core_ready_sync)) ? OKAY : SLVERR;
     end else if (finish) begin
-      if (response_match & ~response_error & core_ready_sync) begin
+      if (finish_ok) begin
         s_axil_bresp <= OKAY;
         s_axil_rresp <= OKAY;
       end else begin
@@ -374,7 +382,7 @@ module csr (
 
   clock_gate u_rdata_hi_gate (
     .clk        (clk),
-    .enable     (finish & access_ring_read & response_match & ~response_error & core_ready_sync),
+    .enable     (finish_ok & access_ring_read),
     .test_enable(scan_en),
     .gated_clk  (rdata_hi_clk)
   );
@@ -394,7 +402,7 @@ module csr (
     rdata_next = 32'd0;
     if (state == READ_ACCEPT) begin
       rdata_next = local_value;
-    end else if (response_match & ~response_error & core_ready_sync) begin
+    end else if (finish_ok) begin
       rdata_next = response_data[31:0];
     end
   end

@@ -4,6 +4,7 @@ module directed_tb;
 
   localparam logic [11:0] ADDR_CONTROL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_SCRATCH = 12'h00C;
   localparam logic [11:0] ADDR_RING_ADDR = 12'h040;
   localparam logic [11:0] ADDR_RING_WDATA_LO = 12'h044;
   localparam logic [11:0] ADDR_RING_WDATA_HI = 12'h048;
@@ -821,6 +822,189 @@ module directed_tb;
       fail("no change seen on one side");
   endtask
 
+  // acceptance edges after a reset release, counted from the first edge after it
+  int cfg_edges = 0;
+  int cfg_release = -1;
+  int arready_edge = 0;
+  int awready_edge = 0;
+  longint core_release = -1;
+  int tready_edge = 0;
+
+  always @(posedge cfg_clk)
+    cfg_edges++;
+
+  // sampled at the falling edge, which holds the value that the next rising edge sees
+  always @(negedge cfg_clk)
+    if (cfg_release >= 0) begin
+      if (s_axil_arready && arready_edge == 0)
+        arready_edge = cfg_edges + 1 - cfg_release;
+      if (s_axil_awready && awready_edge == 0)
+        awready_edge = cfg_edges + 1 - cfg_release;
+    end
+
+  always @(negedge core_clk)
+    if (core_release >= 0 && s_axis_echo_tready && tready_edge == 0)
+      tready_edge = int'(core_cycle + 1 - core_release);
+
+  // The release lies before the falling edge of cfg_clk, so every edge from 1
+  // on is sampled. The master starts in the cycle of the release.
+  task automatic cfg_reset_pulse(input int length, input realtime offset);
+    @(posedge cfg_clk);
+    #1.3;
+    cfg_rst_n = 1'b0;
+    repeat (length)
+      @(posedge cfg_clk);
+    #(offset);
+    cfg_rst_n = 1'b1;
+    cfg_release = cfg_edges;
+    arready_edge = 0;
+    awready_edge = 0;
+    axil.start_now = 1'b1;
+  endtask
+
+  // cfg reset alone, with an access driven from the first cfg_clk edge after the release
+  task automatic case_cfg_reset_first_access();
+    int lengths [3] = '{4, 7, 24};
+    realtime offsets [3] = '{1.7, 5.0, 8.9};
+    logic [11:0] addresses [2] = '{ADDR_ECHOES_ACCEPTED, ADDR_STATUS};
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0] resp;
+    int accepted;
+    int value;
+
+    for (int tag = 10; tag < 13; tag++)
+      send_echo(tag);
+    core_wait(400);
+    read_counter(ADDR_ECHOES_ACCEPTED, accepted);
+    $display("ECHOES_ACCEPTED %0d before the cfg resets", accepted);
+    if (accepted == 0)
+      fail("no echo accepted before the cfg resets");
+
+    // reads
+    foreach (lengths[i])
+      foreach (addresses[j]) begin
+        expected = (addresses[j] == ADDR_STATUS) ? 32'h2 : 32'(accepted);
+        cfg_reset_pulse(lengths[i], offsets[i]);
+        reg_read(addresses[j], data, resp);
+        $display("  cfg reset %0d cycles, read 0x%03h: arready first high at edge %0d, response %0d, data 0x%08h",
+                 lengths[i], addresses[j], arready_edge, resp, data);
+        if (arready_edge != 4)
+          fail($sformatf("read of 0x%03h accepted at cfg edge %0d after the release, expected 4",
+                         addresses[j], arready_edge));
+        if (resp !== OKAY || data !== expected)
+          fail($sformatf("first read of 0x%03h after a cfg reset of %0d cycles gave response %0d data 0x%08h, expected OKAY 0x%08h",
+                         addresses[j], lengths[i], resp, data, expected));
+      end
+
+    // writes
+    foreach (lengths[i]) begin
+      cfg_reset_pulse(lengths[i], offsets[i]);
+      reg_write(ADDR_ECHOES_ACCEPTED, 32'hFFFF, resp);
+      $display("  cfg reset %0d cycles, write 0x%03h: awready first high at edge %0d, response %0d",
+               lengths[i], ADDR_ECHOES_ACCEPTED, awready_edge, resp);
+      if (awready_edge != 4)
+        fail($sformatf("write to 0x%03h accepted at cfg edge %0d after the release, expected 4",
+                       ADDR_ECHOES_ACCEPTED, awready_edge));
+      if (resp !== OKAY)
+        fail($sformatf("first write to read-only ECHOES_ACCEPTED after a cfg reset of %0d cycles gave response %0d",
+                       lengths[i], resp));
+      read_counter(ADDR_ECHOES_ACCEPTED, value);
+      if (value != accepted)
+        fail($sformatf("ECHOES_ACCEPTED is %0d after the write, expected %0d", value, accepted));
+
+      cfg_reset_pulse(lengths[i], offsets[i]);
+      expected = 32'h5CA7_C400 | 32'(lengths[i]);
+      reg_write(ADDR_SCRATCH, expected, resp);
+      $display("  cfg reset %0d cycles, write 0x%03h: awready first high at edge %0d, response %0d",
+               lengths[i], ADDR_SCRATCH, awready_edge, resp);
+      if (awready_edge != 4)
+        fail($sformatf("write to SCRATCH accepted at cfg edge %0d after the release, expected 4", awready_edge));
+      if (resp !== OKAY)
+        fail($sformatf("first write to SCRATCH after a cfg reset of %0d cycles gave response %0d", lengths[i], resp));
+      reg_read(ADDR_SCRATCH, data, resp);
+      if (resp !== OKAY || data !== expected)
+        fail($sformatf("SCRATCH reads 0x%08h with response %0d after its first write", data, resp));
+    end
+    cfg_release = -1;
+  endtask
+
+  // The ring test outlives a core reset, so the header that waits through the
+  // release is discarded and slot 0 keeps its test patterns.
+  task automatic case_ring_test_core_reset();
+    int lengths [2] = '{4, 12};
+    realtime offsets [2] = '{2.5, 4.2};
+    logic [63:0] words [64];
+    logic [63:0] word;
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint cycles;
+    int tag;
+    int bad;
+
+    reg_write(ADDR_CONTROL, 32'h1, resp);
+    foreach (lengths[i]) begin
+      tag = 700 + i;
+      wait_ring_idle(2000, cycles);
+
+      // patterns in slot 0
+      bad = 0;
+      for (int w = 0; w < 64; w++) begin
+        words[w] = pattern(w % 6, w) ^ 64'(lengths[i]);
+        ring_write(w % 6, w, words[w], resp);
+        if (resp !== OKAY)
+          bad++;
+      end
+      if (bad != 0)
+        fail($sformatf("%0d ring writes to slot 0 refused", bad));
+
+      // core reset with the header waiting
+      @(posedge core_clk);
+      #(offsets[i]);
+      core_rst_n = 1'b0;
+      tready_edge = 0;
+      fork
+        send_header(tag, 1'b0);
+        begin
+          repeat (lengths[i])
+            @(posedge core_clk);
+          #(offsets[i]);
+          core_rst_n = 1'b1;
+          core_release = core_cycle;
+        end
+      join
+      $display("  core reset %0d cycles: tready first high at edge %0d, header %0d taken at edge %0d",
+               lengths[i], tready_edge, tag, header_cycle - core_release);
+      send_data(tag, 0, 63);
+      core_release = -1;
+
+      wait_ring_idle(5000, cycles);
+      $display("  ring idle %0d cycles after the echo", cycles);
+      reg_read(ADDR_CONTROL, data, resp);
+      if (resp !== OKAY || data !== 32'h1)
+        fail($sformatf("CONTROL is 0x%08h with response %0d after the core reset", data, resp));
+      expect_counter(ADDR_ECHOES_DISCARDED, "ECHOES_DISCARDED", 1);
+      expect_counter(ADDR_ECHOES_ACCEPTED, "ECHOES_ACCEPTED", 0);
+
+      // patterns back
+      bad = 0;
+      for (int w = 0; w < 64; w++) begin
+        ring_read(w % 6, w, word, resp);
+        if (resp !== OKAY || word !== words[w]) begin
+          if (bad < 4)
+            $display("  bank %0d row %0d: response %0d data 0x%016h, pattern 0x%016h", w % 6, w, resp, word,
+                     words[w]);
+          bad++;
+        end
+      end
+      $display("  %0d of 64 words of slot 0 differ from their pattern", bad);
+      if (bad != 0)
+        fail($sformatf("%0d words of slot 0 lost their pattern after a core reset of %0d cycles", bad,
+                       lengths[i]));
+    end
+    reg_write(ADDR_CONTROL, 32'h0, resp);
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name))
       case_name = "none";
@@ -834,6 +1018,8 @@ module directed_tb;
       "test_open_windows": case_test_open_windows();
       "test_paused_echo": case_test_paused_echo();
       "clears_on_own_edge": case_clears_on_own_edge();
+      "cfg_reset_first_access": case_cfg_reset_first_access();
+      "ring_test_core_reset": case_ring_test_core_reset();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     finish_case();

@@ -38,6 +38,8 @@ module tb_csr;
   logic [12:0] ring_address;
   logic [63:0] ring_write_data;
   logic        core_ready;
+  logic        core_clear_n;
+  logic        cfg_clear_n;
   logic        core_ring_idle;
   logic        response_valid;
   logic        response_seq;
@@ -73,19 +75,22 @@ module tb_csr;
     .clk      (core_clk),
     .rst_n_in (core_rst_n),
     .test_mode(1'b0),
-    .rst_n_out(core_rst_sync_n)
+    .rst_n_out(core_rst_sync_n),
+    .clear_n_out(core_clear_n)
   );
 
   reset_sync u_cfg_reset (
     .clk      (cfg_clk),
     .rst_n_in (cfg_rst_n),
     .test_mode(1'b0),
-    .rst_n_out(cfg_rst_sync_n)
+    .rst_n_out(cfg_rst_sync_n),
+    .clear_n_out(cfg_clear_n)
   );
 
   csr u_csr (
     .clk            (cfg_clk),
     .rst_n          (cfg_rst_sync_n),
+    .clear_n        (cfg_clear_n),
     .scan_en        (1'b0),
     .s_axil_awaddr  (awaddr),
     .s_axil_awvalid (awvalid),
@@ -122,6 +127,7 @@ module tb_csr;
   csr_core u_csr_core (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
+    .clear_n            (core_clear_n),
     .scan_en            (1'b0),
     .request_valid      (request_valid),
     .request_seq        (request_seq),
@@ -367,13 +373,13 @@ module tb_csr;
     awvalid = 1'b0;
     wvalid = 1'b0;
     bready = 1'b0;
-    cfg_tick(1);
+    // the synchronous copy clears ring_test on the third edge
+    cfg_tick(3);
     check("ring_test in cfg reset", 32'(ring_test), 32'h0);
 
     // a read held at the port through the reset, served after it
     araddr = 12'h00C;
     arvalid = 1'b1;
-    cfg_tick(2);
     cfg_rst_n = 1'b1;
     expect_read(12'h00C, 32'h0, OKAY);
 
