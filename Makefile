@@ -40,18 +40,23 @@ early: place
 
 # synthesis and placement take longest, so under make -j the other steps
 # run beside them
-ci: check-floorplan scan-shift early test-model xcheck directed function
+ci: check-floorplan scan-shift early test-model xcheck cross-reset directed function
 
 # scan shift through the stitched chains, and unknowns after reset
 SCAN_DB ?= build/flow/4_place.odb
 
-.PHONY: scan-shift xcheck
+.PHONY: scan-shift xcheck cross-reset
 
 scan-shift: place
 	scripts/scan_shift/run.sh $(SCAN_DB)
 
 xcheck:
 	scripts/xcheck/run.sh
+
+# clears of the registers read across the clock domains, and of the flops
+# that feed them
+cross-reset: synth
+	$(PYTHON) scripts/check_cross_reset.py $(LOHR_BUILD)/1_synth.v
 
 # directed cases of the second review
 .PHONY: directed
@@ -69,7 +74,7 @@ workload:
 # command itself
 signoff: gds views
 	@failed=""; \
-	for check in check-lef check-liberty xcheck scan-shift-final check-floorplan-final track-use power-sources \
+	for check in check-lef check-liberty xcheck cross-reset scan-shift-final check-floorplan-final track-use power-sources \
 	    clock-report hold-report; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
