@@ -241,3 +241,111 @@ Three held there. DR-12 and DR-13 are fixed in ``ring_ctrl`` and DR-14 in
        7c6e678 moves to an ungated flop. Run 025 (7c6e678, ``make signoff``
        from an empty build): SIGNOFF PASS, 1,879 hold buffers, 496 on scan
        data, every bank 0.78 to 1.03 ns ahead, hold +0.057 ns at fast.
+
+Reset repair
+------------
+
+Three reset defects were found at the ports after release 1.0, the third by
+reading the RTL, and each has a case in ``tests/directed/`` or a netlist check.
+The repaired reset scheme (specification, Clocks and resets) was then reviewed
+by working cases through the documents alone, edge by edge. DR-22 to DR-27 are
+its findings that changed the RTL or the documents. Its remaining points were
+wording, and went into the interface and integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - status
+     - covered by
+   * - DR-19
+     - ``cfg_rst_n`` alone, with the core running. The first read after the
+       release (ECHOES_ACCEPTED, accepted at cfg_clk edge 4) completes with
+       SLVERR and RDATA 0, and STATUS reads 0x0, because csr's copy of the
+       core ready flag was cleared by the cfg reset and refills only on
+       edges 3 and 4.
+     - serious
+     - fixed. The ready synchronizer has no reset.
+     - ``cfg_reset_first_access`` fails on 7b8d0cd and passes from dcd2e9c
+   * - DR-20
+     - A core reset during the ring test with a header held at the echo
+       input through the release. The header taken at core_clk edge 4 is
+       written into slot 0 over the test patterns, because ring_ctrl's copies
+       of CONTROL.RING_TEST were cleared by the core reset and reloaded only on
+       edges 3 and 4.
+     - serious
+     - fixed. The copies have no reset and follow CONTROL.RING_TEST in reset
+       too.
+     - ``ring_test_core_reset`` fails on 7b8d0cd and passes from dcd2e9c
+   * - DR-21
+     - A core reset that falls just before a core_clk edge during a RING_READ.
+       The port 1 valid flag clears between edges and reaches
+       ``response_valid`` but not the clock-gate enable of
+       ``response_data``, so csr completes with OKAY and the previous word.
+       A counter read can split the same way at its accept edge.
+     - serious
+     - fixed. Every register that feeds a register read by the other domain,
+       or its clock-gate enable, clears from the synchronous copy or has no
+       reset, in both domains, and csr completes a core access two cfg_clk
+       cycles after taking the response, with OKAY only while the ready flag
+       stayed high.
+     - ``make cross-reset`` on the synthesized netlist (fails on 7b8d0cd's
+       netlist, and on ``tests/fixtures/cross_reset_async.v``). A zero-delay
+       simulation cannot show the split itself.
+   * - DR-22
+     - A core reset after csr took the response. The synchronous copy clears
+       ``response_valid`` and ``response_error`` before csr completes, so a
+       completion that read them there would turn a finished read into SLVERR,
+       or a refused read of bank 7 into OKAY.
+     - moderate
+     - fixed before the first full run (f1575c8). csr records the error bit
+       when it takes the response and reads ``response_data``, which has no
+       reset and holds still until the request falls.
+     - ``core_reset_ring_read``, which failed on dcd2e9c and passes from
+       f1575c8
+   * - DR-23
+     - The outcome of a core access outstanding at a core reset was SLVERR in
+       the interface and "may be OKAY" in the specification.
+     - moderate
+     - fixed in the documents. The interface gives the window in which an
+       access that csr took before the reset completes with OKAY.
+     - bench run ``resets`` (its rule allows OKAY with the right data within
+       three cfg_clk cycles of the reset) and ``core_reset_ring_read``
+   * - DR-24
+     - After a ``cfg_rst_n``, a stale response could match a new request if
+       the sequence bit simply toggled.
+     - none
+     - no fault. The new request's bit is the complement of
+       ``response_seq``, which csr_core loads at the accept, so a stale
+       response never matches. The specification now says so.
+     - ``clears_on_own_edge`` and bench run ``resets``
+   * - DR-25
+     - At power-up, ring_ctrl's copies of CONTROL.RING_TEST follow a register
+       that is random until the cfg side's synchronous copy clears it, so a
+       first header decided early could be discarded.
+     - moderate
+     - fixed in the integration rules. Both resets are asserted together
+       after power-up for at least four cfg_clk cycles with both clocks
+       running, so that CONTROL.RING_TEST is cleared before either releases.
+     - ``make xcheck`` (four-state, both resets together): every control
+       output known after the release
+   * - DR-26
+     - tready, tvalid and the AXI4-Lite handshake outputs fall as soon as
+       their reset is asserted, between clock edges, where a neighbour could
+       sample the fall as data.
+     - moderate
+     - fixed in the integration rules. The digitizer interface, the
+       range-transform block and the AXI4-Lite master are reset by the same
+       reset signals.
+     - not testable in the block
+   * - DR-27
+     - A reset pulse shorter than two cycles of its clock can clear the
+       logic on the asynchronous reset while the synchronous copy never
+       asserts, so a core access can hang.
+     - minor
+     - the interface's resets table gives the minimum width as a requirement
+       on the chip.
+     - not tested; outside the stated use

@@ -44,11 +44,25 @@ Resets and test
 
 core_rst_n and cfg_rst_n are active low and may be asserted asynchronously.
 Each is released inside the block through a two-stage synchronizer in its own
-domain. Each must be held low for at least two cycles of its own clock, with
-that clock running, because the registers that the other domain reads clear
-from a synchronous copy of the reset. With test_mode high both resets reach
-the registers directly, so the tester controls them. scan_en must be low in functional operation and
-test_mode low outside test. The SRAM BIST ports are tied off inside the block,
+domain. The minimum width of each reset and the block's response to it are
+given in the resets table of :doc:`interface`.
+
+After power-up both resets must be asserted together, with both clocks
+running, for at least four cfg_clk cycles. CONTROL.RING_TEST powers up
+unknown and is cleared only by the synchronous copy of cfg_rst_n, at the
+latest on the fourth cfg_clk edge after the fall (see :doc:`specification`).
+The core domain's copies of it have no reset and follow it within two
+core_clk cycles, which the core domain's own two-cycle release covers. A
+core domain released earlier could start in the ring test.
+
+The block's handshake outputs fall between clock edges when their reset is
+asserted. The digitizer interface and the range-transform block must
+therefore be reset by core_rst_n, and the AXI4-Lite master by cfg_rst_n, so
+that none of them samples that fall as a transfer.
+
+With test_mode high both resets reach the registers directly, so the tester
+controls them. scan_en must be low in functional operation and test_mode low
+outside test. The SRAM BIST ports are tied off inside the block,
 so the chip tests the ring through the AXI4-Lite ring test (see
 :doc:`specification`).
 
@@ -112,8 +126,12 @@ VDD and VSS are block pins on the vertical TopMetal1 straps (2.2 um wide at a
 75.6 um pitch). The chip must run horizontal TopMetal2 straps across them. The
 block's static IR-drop figure is computed with the supply fed where those
 straps cross the block's TopMetal1 pins, assumed to be TopMetal2 straps of VDD
-and VSS every 100 um, each 10 um wide. The requirement of 3% per rail is the block's share. The chip's own drop
-down to the TopMetal2 straps adds to it and must be budgeted at the chip level.
+and VSS every 100 um, each 10 um wide. The static drop of 3% per rail is the
+sum of the chip's drop down to the TopMetal2 straps and the block's drop from
+them to its cells. The block's share is 1%, five times its figure of 0.20%
+(run 023), so that the chip keeps the larger part for its longer path from
+the pads. The chip must therefore hold its own drop to the TopMetal2 straps
+over the block within 2% per rail.
 
 Hand-off views
 --------------
@@ -163,7 +181,7 @@ late models alone (804 problems: output hold and earliest clock-to-output 73
 to 109 ps late) and passes with the early models, worst difference 18 ps. The
 setup arcs of the resets carry no derate.
 
-The views of release 1.0 come from run 021's final database, which sign-off
+The views of release 1.0 come from run 023's final database, which sign-off
 passed. ``make check-lef`` passed on them (6 of 6), the pin table above is
 generated from their LEF, and ``make check-liberty`` passed with a worst
 difference of 18 ps.

@@ -205,11 +205,11 @@ Registers
 
 Addresses are byte addresses. Registers in the cfg domain are served at any
 time outside a cfg reset. Registers in the core domain are reached through the
-register crossing and complete with SLVERR while the core domain is in reset.
-Byte enables apply to the cfg domain's read-write registers. Counters are 16
-bits, read as zero-extended 32-bit values, wrap at 65,536 and are cleared only
-by a core reset. An address that is not listed completes with SLVERR, reads
-return zero and writes change nothing.
+register crossing. Byte enables apply to the cfg domain's read-write
+registers. The event counters are 16 bits, read as zero-extended 32-bit
+values, wrap at 65,536 and are cleared only by a core reset. An address that
+is not listed completes with SLVERR, reads return zero and writes change
+nothing.
 
 .. list-table::
    :header-rows: 1
@@ -236,8 +236,12 @@ return zero and writes change nothing.
      - STATUS
      - cfg
      - RO
-     - 0
-     - bit 0 RING_IDLE, bit 1 CORE_READY (core domain out of reset)
+     - 0 in core reset
+     - bit 0 RING_IDLE, bit 1 CORE_READY (core domain out of reset). Both
+       are read from the core domain, so cfg_rst_n alone does not clear
+       them. RING_IDLE is low outside the ring test and falls on the fourth
+       core_clk edge after CONTROL.RING_TEST clears, by a write or by a cfg
+       reset.
    * - 0x00C
      - SCRATCH
      - cfg
@@ -249,7 +253,7 @@ return zero and writes change nothing.
      - cfg
      - RW
      - 0
-     - bits 12:10 bank, bits 9:0 row
+     - bits 12:10 bank, bits 9:0 row, other bits read as zero
    * - 0x044
      - RING_WDATA_LO
      - cfg
@@ -267,7 +271,7 @@ return zero and writes change nothing.
      - cfg
      - RO
      - 0
-     - bits 63:32 of the last ring read
+     - bits 63:32 of the last ring read that completed with OKAY
    * - 0x050
      - RING_WRITE
      - core
@@ -336,18 +340,19 @@ return zero and writes change nothing.
      - RO
      - 0
      - cycles of the last finished window, first ring read to acceptance of
-       its last beat
+       its last beat, 32 bits
    * - 0x0A4
      - WINDOW_CYCLES_MAX
      - core
      - RO
      - 0
-     - the largest WINDOW_CYCLES since core reset
+     - the largest WINDOW_CYCLES since core reset, 32 bits
 
 A write to a read-only register or a read of RING_WRITE completes with OKAY
-and has no effect (the read returns zero). A ring access (RING_WRITE or
-RING_READ) completes with SLVERR while STATUS.RING_IDLE is low, or when
-RING_ADDR holds a bank above 5.
+and has no effect (the read returns zero). A core-domain address, a read-only
+one included, completes with SLVERR while STATUS.CORE_READY is low. A ring
+access (RING_WRITE or RING_READ) completes with SLVERR while STATUS.RING_IDLE
+is low, or when RING_ADDR holds a bank above 5.
 
 Outcomes where requests meet
 ----------------------------
@@ -358,7 +363,9 @@ Outcomes where requests meet
    * - case
      - outcome
    * - AXI4-Lite write and read valid in the same cycle
-     - the slave serves one transaction at a time, the write first
+     - when idle, the slave takes the write if AWVALID and WVALID are both
+       high, and the read only if neither is, and finishes the one that it
+       took first
    * - AW before W, or W before AW
      - the slave waits for both and accepts them in the same cycle
    * - two writes to one register
@@ -381,12 +388,28 @@ Outcomes where requests meet
    * - ring write and transform read on one bank
      - the read goes, the write waits in the FIFO (at most two cycles)
    * - core_rst_n asserted with a core access outstanding
-     - the access completes with SLVERR
+     - SLVERR, with BVALID or RVALID rising on the third cfg_clk edge after
+       the fall at the latest. An access whose response was taken on a
+       cfg_clk edge before the fall completes as it would without the
+       reset, with the values from before it, by the second edge. Each count
+       is one edge more when the fall meets the first edge's setup window.
+       A RING_WRITE that completes with SLVERR may still have written its
+       word.
    * - core access while the core domain is in reset
      - SLVERR, cfg registers stay readable and writable
    * - cfg_rst_n asserted with a core access outstanding
-     - the response is discarded when it arrives, the core side finishes the
-       access
+     - the response is discarded when it arrives. The core side finishes the
+       access with the RING_ADDR and RING_WDATA values that it captured when
+       it accepted the request, so clearing them does not change the access.
+   * - cfg_rst_n asserted during a write
+     - a write handshaken on the last cfg_clk edge before the fall takes
+       effect but gets no response. So does a write whose AWREADY and WREADY
+       were high when the reset fell, with the address, data and strobes on
+       the port at the next edge, because the transaction state runs on
+       until the third or fourth edge after the fall. A CONTROL write that
+       sets RING_TEST this way is cleared again by the reset, so the core
+       domain sees a ring test of four to eight core_clk cycles, which
+       discards the pending windows and invalidates every slot.
 
 Resets
 ------
@@ -397,18 +420,43 @@ Resets
    * - event
      - effect
    * - core_rst_n asserted
-     - every core_clk register is cleared: slots, windows, FIFO, transform,
-       output buffer and counters. s_axis_echo_tready and m_axis_beam_tvalid
-       are low until the core reset synchronizer releases.
+     - every core_clk register is cleared (slots, windows, FIFO, transform,
+       output buffer and counters) except the core side's copies of
+       CONTROL.RING_TEST, which follow that register. s_axis_echo_tready and
+       m_axis_beam_tvalid fall as soon as core_rst_n is asserted, between
+       clock edges, and stay low until the release. The ring keeps its
+       contents, except words not yet written and the word being written
+       when the reset arrives.
    * - core_rst_n released
-     - the core domain starts two core_clk cycles later, STATUS.CORE_READY
-       rises two cfg_clk cycles after that, and the first header
-       resynchronizes
+     - the core domain starts two core_clk cycles later. Counted from the
+       first rising core_clk edge after the release, s_axis_echo_tready rises
+       after the third edge, so the first beat is taken at the fourth (one
+       edge later when the release meets the first edge's setup window).
+       STATUS.CORE_READY rises at most two cfg_clk cycles after the core
+       domain starts. The first header resynchronizes unless the ring test is set.
+       A core reset during the ring test leaves the test in force from the
+       first header after the release, and STATUS.RING_IDLE rises again two
+       core_clk edges after s_axis_echo_tready, without a new CONTROL write.
    * - cfg_rst_n asserted
-     - every cfg_clk register is cleared, the AXI4-Lite port refuses
-       transfers (every ready and valid low). CONTROL.RING_TEST is cleared, so a
-       running ring test ends.
+     - every cfg_clk register is cleared except the cfg side's copy of the
+       core ready flag. Every AXI4-Lite ready and valid output falls as soon
+       as cfg_rst_n is asserted, between clock edges, and the port refuses
+       transfers. CONTROL.RING_TEST is cleared, so a running ring test
+       ends.
    * - cfg_rst_n released
-     - the AXI4-Lite port accepts transfers two cfg_clk cycles later
+     - counted from the first rising cfg_clk edge after the release, the
+       AXI4-Lite ready signals rise after the third edge, so the first
+       transfer can complete at the fourth. They rise one edge later when the
+       release meets the first edge's setup window, in which case the two
+       synchronizers can also release one edge apart. A core-domain access in
+       that transfer completes normally (STATUS.CORE_READY reads 1).
+   * - core_rst_n or cfg_rst_n held low for less than two cycles of its own
+       clock, or while that clock is stopped
+     - not allowed. The chip must hold each reset low for at least two
+       cycles of its own clock while that clock runs. A shorter pulse can
+       clear the registers on the asynchronous reset while the synchronous
+       copy of the reset never asserts. After such a core_rst_n pulse during
+       a ring write, the core side keeps waiting for that write, and every
+       later core access hangs until the next core reset of full width.
    * - test_mode high
      - both resets reach the registers directly

@@ -142,18 +142,19 @@ The demultiplexer keeps stream samples ``offset`` to ``offset + 127`` and
 numbers them 0 to 127 (the kept index ``n``). All other samples are guard or
 overlap samples and are dropped. A header beat that arrives before the
 previous window's tlast ends that window. A data beat outside a window (no
-header since the last tlast) is dropped. A window whose tlast arrives before
-128 samples were kept is truncated. Its slot is marked failed and the event is
-counted.
+header since the last tlast) is dropped. A window that ends, at tlast or at
+the next header, before 128 samples were kept is truncated. Its slot is
+marked failed and the event is counted.
 
 The header's tag is registered and passed to ``ring_ctrl``, which returns its
 decision one cycle later. ``echo_demux`` waits for the decision, so the
 decision may take more cycles without a change to the demultiplexer. Only an accepted echo sends kept samples to the alignment. A dropped
 or discarded echo is consumed at one beat per cycle.
 
-``s_axis_echo_tready`` is low while ``core_rst_n`` is asserted and until the
-reset synchronizer releases the core domain. It is also low in the two cycles after
-a header beat, until the decision is back, and in the cycle after a beat that
+``s_axis_echo_tready`` is low while ``core_rst_n`` is asserted and until one
+cycle after the reset synchronizer releases the core domain. It is also low in the two cycles after
+a header beat, until the decision is back (one cycle after a header that the
+ring test discards), and in the cycle after a beat that
 holds two kept samples, because the alignment takes one sample per cycle. A beat that
 holds no kept sample is accepted in every cycle. A kept echo therefore takes
 at least 130 cycles and a pulse period is 11,111 cycles at 9 kHz.
@@ -250,15 +251,15 @@ Header decision
    * - ``d`` = 10 to 511 ahead
      - resynchronization
 
-Echoes arrive up to eight places out of order. An echo eight places early is
-nine ahead of the newest tag when every earlier echo has arrived, and it is
-accepted like any other advance. The eight pulses that it skips stay within 8
+An echo arrives at most eight pulses behind the newest tag that has arrived
+before it. An echo eight places early is nine ahead of the newest tag when
+every earlier echo has arrived, and it is accepted like any other advance. The eight pulses that it skips stay within 8
 of the newest, so the frontier waits for their echoes (window-open rule below).
 
 A resynchronization clears every slot, makes the header's tag the newest,
-places it nine slots after the newest slot (slot 0 after a core reset), sets
-the window frontier (below) to ``tag - 8`` with a run length of zero, and is
-counted. The last echo before a resynchronization can still have words and
+places it nine slots after the newest slot (slot 0 for the first header after
+a core reset, ring test or not), sets the window frontier (below) to
+``tag - 8`` with a run length of zero, and is counted. The last echo before a resynchronization can still have words and
 its completion in the alignment and the write FIFO. Nine slots on, neither
 the resynchronizing header nor a header up to eight behind it can land on
 that echo's slot, which a late completion would otherwise mark complete. Windows that are already open are not affected. The header is then
@@ -296,7 +297,10 @@ Completion
 A slot becomes complete when the router has written word 63 of its echo into
 its bank. A truncated echo leaves its slot failed. Both events change a slot
 only while it is in the writing state, because the last write of an echo can
-land after a resynchronization has cleared its slot.
+land after a resynchronization has cleared its slot. A resynchronizing header
+accepted up to seven cycles after the last kept beat of the echo before it
+(eight when that beat holds two kept samples) clears that echo's slot before
+the echo completes, so no window opens from that echo.
 
 Window-open rule
 ~~~~~~~~~~~~~~~~
@@ -475,8 +479,14 @@ Setting ``CONTROL.RING_TEST`` starts the ring test. From the next header on,
 Pending windows that have not started are discarded, the running window is
 finished, and the alignment and the write FIFO drain. ``STATUS.RING_IDLE``
 then rises, and AXI4-Lite can write any bank and row through the write port
-and read it through read port 1. Ring accesses made before ``RING_IDLE`` is set
-complete with SLVERR. Clearing ``CONTROL.RING_TEST`` invalidates every slot,
+and read it through read port 1. ``RING_IDLE`` rises at most 70 core_clk
+cycles after ``CONTROL.RING_TEST`` is set or after the running window's last
+beat is accepted, whichever is later. It can rise sooner when the output is
+stalled, because it waits for the window's last beam to enter the output
+buffer and not for its last beat to leave. An accepted echo whose receive
+window is still open holds it low until its tlast or the next header, even
+when its 128 samples are written. Ring accesses made before ``RING_IDLE`` is
+set complete with SLVERR. Clearing ``CONTROL.RING_TEST`` invalidates every slot,
 and the next header resynchronizes.
 
 Clocks and resets
@@ -497,19 +507,67 @@ the core domain, or is outstanding there when the reset arrives, completes
 with SLVERR. A ``cfg_rst_n`` alone clears the cfg_clk registers and the cfg
 side of the crossing, and a response that arrives afterwards carries a stale
 sequence bit and is discarded. ``csr`` learns that the core domain is in reset
-through a two-stage synchronizer on the core domain's ready flag.
+through a two-stage synchronizer on the core domain's ready flag. That
+synchronizer has no reset, because the flag belongs to the core domain, so
+the first access after a ``cfg_rst_n`` alone is served normally.
+
+``csr`` takes a core response on the first cfg_clk edge at which it sees
+``response_valid`` with its own sequence bit, records there whether
+``response_error`` was clear, and completes the access two cfg_clk edges
+later. It completes with OKAY only if the output of the ready synchronizer was
+high in every cycle from the request to that edge. At the completing edge that
+output holds the ready flag as sampled on the taking edge, so a core reset that
+fell before ``csr_core`` registered the response always gives SLVERR, and so
+does a response that the reset may have caught half loaded. The data come from
+``response_data``, which has no reset and loads only when ``csr_core`` accepts
+a request, so they hold still until the request falls. An access whose
+response ``csr`` took before the reset fell completes with OKAY and the values
+from before the reset.
+
+The sequence bit of a new request is the complement of ``response_seq`` at the
+moment the request is raised, and ``csr_core`` loads ``response_seq`` when it
+accepts. A response to a request that a ``cfg_rst_n`` cleared therefore never
+matches the next request, however long the old access takes.
 
 A register that the other clock domain reads is not cleared by the
 asynchronous reset, because that clear could change it between two edges of
 the reading clock, where no timing check covers it. It is cleared on its own
 clock by the synchronous copy from ``reset_sync``, whose assertion as well as
 its release passes through two plain flops of that clock. The clear therefore
-reaches the other domain as an ordinary timed launch. The registers that feed
-them inside their module (the ready synchronizer in ``csr``, the state and
-the ring access flag in ``csr_core``) are cleared the same way. The ready
+reaches the other domain as an ordinary timed launch. Every register that
+feeds one of them, through logic or through the enable of its clock gate, is
+cleared by the synchronous copy too or has no reset, so that the inputs of a
+register that the other domain reads change only on an edge of its clock:
+
+* in ``csr``, the transaction state and the access flags, and the ready
+  synchronizer (no reset),
+* in ``csr_core``, the state, the accepting flag (the ready flag's copy on
+  the synchronous clear), the ring access flags, the event counters, the
+  window cycle registers and ``ring_idle_stage``, the first of the two flops
+  on ``ring_idle``,
+* in ``ring_router``, the port 1 tracking (``port1_valid``, ``port1_bank``,
+  ``read1_data_valid``) and ``test_write_done``.
+
+``make cross-reset`` checks this rule on the synthesized netlist, one
+register deep: it traces the data and clock-gate enable inputs of each
+register in the table back to the registers that drive them. The ready
 flag keeps its asynchronous clear, because ``csr`` reads it only through its
 synchronizer and its fall is the earliest sign of a core reset. ``csr_core``
-accepts no request while the ready flag is low.
+accepts no request once the synchronous copy has cleared the accepting flag.
+
+The AXI4-Lite handshake outputs are flops on the asynchronous reset, so the
+port shows no ready or valid from the moment ``cfg_rst_n`` falls, while the
+transaction state runs on until the synchronous copy clears it. Because the
+two synchronizers can release one edge apart, the state leaves idle only while
+the reset synchronizer's output is high, and the handshake outputs load only
+while the synchronous copy is high. A master whose outputs clear
+asynchronously can change them between two cfg_clk edges as the reset falls,
+so a transfer that it had presented then can still take effect.
+
+``ring_ctrl``'s copies of ``CONTROL.RING_TEST`` (``test_active``,
+``ring_test_q``, ``discard_echoes``) have no reset and follow the register in
+reset too. A core reset therefore leaves the ring test in force from the
+first header after the release.
 
 .. list-table:: Registers read by the other clock domain
    :header-rows: 1
@@ -534,6 +592,10 @@ accepts no request while the ready flag is low.
      - core_clk
      - ``csr``
      - synchronous copy
+   * - ``response_data``
+     - core_clk
+     - ``csr``
+     - none, loaded only on an accepted request
    * - ``core_ring_idle`` (STATUS.RING_IDLE), the second of two flops on
        ``ring_idle``
      - core_clk
@@ -698,8 +760,12 @@ Known limitations
        from the reset scheme and is not shown by any test.
    * - DRC runs without the kit's extra rule sets and without the density
        rules, and the SRAMs are black boxes in DRC and LVS
-     - The sign-off command leaves the extra rules and density out at this
-       size. The SRAMs' insides are the kit's and are not checked here.
+     - The extra rules are left out by the project's sign-off configuration
+       for run time (two of their sets were still running after three hours
+       in run 011), which the command allows above 10,000 cells. The command
+       runs the density rules only when the configuration asks for them, and
+       the block's GDS holds no metal fill. The SRAMs' insides are the kit's
+       and are not checked here.
    * - The ECO stage routes every net to an SRAM pin or a port again
      - The detailed router misreads their stored wires as non-orthogonal
        (DRT-1010) once a routed database is read again.

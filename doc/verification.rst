@@ -168,6 +168,20 @@ with the fixes of DR-12, DR-13 and DR-14.
        outstanding. Expects every change of the registers read across the
        clock domains on an edge of their own clock.
      - passes
+   * - ``cfg_reset_first_access``
+     - DR-19
+     - ``cfg_rst_n`` alone for 4, 7 and 24 cfg_clk cycles with the core
+       running, and a read of ECHOES_ACCEPTED or STATUS, or a write, held at
+       the port from the first edge after the release. Expects the handshake
+       at the fourth edge, OKAY with the counter's value and STATUS 0x2.
+     - fails on 7b8d0cd, passes from dcd2e9c
+   * - ``ring_test_core_reset``
+     - DR-20
+     - patterns in the 64 words of slot 0 during the ring test, then a core
+       reset of 4 or 12 cycles with a header held at the echo input through
+       the release. Expects the header discarded and counted, and every
+       pattern read back.
+     - fails on 7b8d0cd, passes from dcd2e9c
 
 The two gap cases take the header after the gap on an exact core cycle,
 counted from the handshake of the header before it, because the header gap
@@ -436,8 +450,8 @@ Release bars
 
 ``signoff run signoff/lohr_ddp.toml --release`` counts only the main
 testbench toward coverage and mutants, and leaves out the two extra benches.
-On run 023's signed-off build, the release run at commit 4fb1dba (tag
-``v1.0``), it ended in SIGNOFF PASS with 30 checks: 98.9% of lines, 98.2% of
+On run 023's signed-off build, the release run of release 1.0 at commit
+4fb1dba, it ended in SIGNOFF PASS with 30 checks: 98.9% of lines, 98.2% of
 branches, 28 of 30 mutants and 17 of 20 in control logic. Run 021's build
 at commit 6824781 gave the same figures. The survivors were 3, 13, 96, 98 and 109, which the
 section above explains. The figures below come from an earlier run of the

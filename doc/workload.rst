@@ -61,9 +61,10 @@ The stream is ``tests/cases/workload``, written by ``model/gen_cases.py``.
      - 75 to 100 data beats (150 to 200 samples), with the 128 kept samples
        starting at offset 0 to 40
    * - reordering
-     - drawn within 8 places in each of the two parts, at most 5 places in
-       the stream. Tag 167 arrives four pulse periods late, after 168, 169,
-       171 and 172, and tag 174 three periods late.
+     - drawn within 8 places in each of the two parts. An echo arrives at
+       most six pulses behind the newest tag that has arrived before it (tag
+       107 after 113). Tag 167 arrives four pulse periods
+       late, after 168, 169, 171 and 172, and tag 174 three periods late.
    * - windows
      - 16, from tags 100 to 163 up to tags 115 to 178
    * - window overlap
@@ -224,8 +225,9 @@ are compared through their CRC-32 only.
 Pulse rate
 ----------
 
-The run sustains 9 kHz over its 15 pulse periods with no dropped echo,
-with echoes up to five places out of order. No run at a higher pulse rate
+The run sustains 9 kHz over its 15 pulse periods with no dropped echo. In
+those periods an echo arrives at most five pulses behind the newest tag that
+has arrived before it (tag 167 after 172). No run at a higher pulse rate
 has been made. Windows that queue behind a late echo leave the beam output
 8,192 cycles apart, which is one ring read per cycle, so the transform
 keeps pace with pulse rates up to 100 MHz / 8,192 = 12.2 kHz. If windows
@@ -304,8 +306,8 @@ when its figures disagree with one another. Run 017's figures are in
 Open points
 -----------
 
-The workload reorders echoes by at most five places, against the eight
-that the ring allows. Eight-place reordering is covered by the ``reorder``
-run and the ``early_by_eight`` directed case, but not at 9 kHz. The pulse
+At 9 kHz the workload's reordering stays below the eight pulses that the
+ring allows. Eight-place reordering is covered by the ``reorder`` run and
+the ``early_by_eight`` directed case, but not at 9 kHz. The pulse
 rate above 9 kHz is derived from the back-to-back windows and was not run.
 The power is at the typical corner only and leaves out glitches.

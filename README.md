@@ -15,15 +15,16 @@ orange, TopMetal1 in grey, SRAMs as their abstracts](doc/images/routed.png)
 The picture is the final database of run 021 (`make final-picture`, drawn
 by `flow/scripts/final_picture.py`); run 023 drew the same file byte for byte.
 
-Release 1.0 is tagged `v1.0`, on commit `4fb1dba`. Its release run is run
-023: `make signoff` from a fresh clone of `4fb1dba` in an empty `build/`,
-both ECO rounds included, which ended with exit status 0: SIGNOFF PASS with
-29 checks passed, `signoff/pending` empty, and every one of the project's own
-checks passed, the timing models included. The release bars, `signoff run
-signoff/lohr_ddp.toml --release` on the same build at the same commit, are
-given under Release 1.0 below. Run 021, at `778c46d`, had given the same
-figures, but its `make signoff` failed the timing-model check for want of
-the models, a fault of the views rule that `6824781` fixed.
+Releases are named by commit.
+
+| release | commit | release run | release bars |
+| --- | --- | --- | --- |
+| 1.0 | `4fb1dba` | run 023, `make signoff` from a fresh clone in an empty `build/`, exit status 0, SIGNOFF PASS with 29 checks | SIGNOFF PASS with 30 checks, `signoff run signoff/lohr_ddp.toml --release` on run 023's build |
+
+The release run includes both ECO rounds, and its details are under Release
+1.0 below. Run 021, at `778c46d`, had given the same figures, but its `make
+signoff` failed the timing-model check for want of the models, a fault of the
+views rule that `6824781` fixed.
 
 ## Targets and results
 
@@ -46,7 +47,7 @@ from an empty `build/`) unless the last column names another run. Run 021
 | detailed routing, antennas | no violation | none | signoff routing and antenna, run 023 |
 | static IR drop | at most 3% per rail | 0.20% (2.34 mV) | signoff ir, run 023 |
 | LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 023 |
-| DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules and density not run) | signoff drc, run 023 |
+| DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules left out by the configuration for run time, density rules not asked for on a GDS without metal fill) | signoff drc, run 023 |
 | router-region track use, Metal2 to Metal5 | at most 90% | 85.3% Metal2, 76.3% Metal3, 42.4% Metal4, 32.1% Metal5 | `flow/scripts/track_use.tcl`, run 023 |
 | flow timing against sign-off | worst 200 endpoints within 20 ps | setup at slow 199 of 200 (largest difference 51 ps), hold all 200 at slow and fast; setup at fast 20 to 22 ps apart on output ports with 3.4 ns of slack, because the flow loads both corners and the SDC helper then picks another reference clock pin (`runs/023_release_run.rst`) | `make correlation`, run 023 |
 | line and branch coverage | 90% | 98.9% lines, 98.2% branches (main testbench alone) | signoff coverage, run 023 and its release bars |
@@ -80,7 +81,6 @@ power feed points, the keep-out and TopMetal2) are in `doc/integration.rst`.
 
 | item | value |
 | --- | --- |
-| tag | `v1.0`, commit `4fb1dba` |
 | release run | run 023, `make signoff` from a fresh clone of `4fb1dba` in an empty `build/`, exit status 0 |
 | sign-off | SIGNOFF PASS, 29 checks, `signoff/pending` empty (`runs/signoff.csv`) |
 | own checks | all passed in the same command: abstract, timing models (18 ps), four-state, scan shift, floorplan, track use, IR feed points, clock report, hold report, correlation |
@@ -88,9 +88,11 @@ power feed points, the keep-out and TopMetal2) are in `doc/integration.rst`.
 | record | `runs/023_release_run.rst`; run 021 (`runs/021_release_rebuild.rst`) gave the same figures at `778c46d` |
 
 Not signed off with the release: the SRAMs' insides (black boxes in DRC and
-LVS), the kit's extra DRC rule sets and density, which the command leaves out
-at this size, and `LANES = 2`, which is not built. The specification lists
-these and the other known limitations.
+LVS), the kit's extra DRC rule sets, which the project's sign-off
+configuration leaves out for run time as the command allows above 10,000
+cells, the density rules, which the configuration does not ask for on a GDS
+without metal fill, and `LANES = 2`, which is not built. The specification
+lists these and the other known limitations.
 
 ## Status
 
@@ -122,8 +124,10 @@ Open:
   ns of the 0.85 ns SRAM lead at slow, because the tree stage timed its taps
   before the clock buffers above those SRAMs were legalized (run 022). Hold
   is met; the flow after the release removes both causes (runs 024, 025);
-- DRC ran without the kit's extra rule sets and without the density check,
-  which the command leaves out at this size, and the SRAMs are black boxes;
+- DRC ran without the kit's extra rule sets, which the project's
+  configuration leaves out for run time (the command allows it above 10,000
+  cells), and without the density rules, which the configuration does not ask
+  for on a GDS without metal fill, and the SRAMs are black boxes;
 - `LANES = 2` is not implemented and stops elaboration (one lane was chosen at
   the first synthesis);
 - three mutant survivors, with reasons in `doc/verification.rst`;
@@ -161,8 +165,7 @@ the die, the port table and the keep-out), `make pin-table` (the pin tables
 of `doc/integration.rst` from the abstract), `make xcheck` and `make scan-shift`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (the flow runs
-on 12 threads, `LOHR_THREADS`; results repeat at a fixed count), writes the
-views, runs the project's own checks (the abstract and the timing models, the
+on 12 threads, `LOHR_THREADS`), writes the views, runs the project's own checks (the abstract and the timing models, the
 four-state check after reset, scan shift through the four chains,
 utilization, keep-out and layer checks, track use, the IR feed points against
 `signoff/lohr_ddp.power.toml`, the clock report and the hold buffers by group)
@@ -170,7 +173,15 @@ and then `signoff run signoff/lohr_ddp.toml --record`, which writes
 `runs/signoff.csv`, and `make correlation`. It runs every step when one fails
 and names the failed ones at the end. Run 021 took 3 h 27 min at 12 threads
 and 12 sign-off jobs; run 023 took 2 h 23 min on a faster machine of the same
-kind. `make hold-report`, `make correlation` and
+kind. The two gave the same figures and the same picture. A `make signoff`
+of a fresh clone of `4fb1dba` at 12 threads on a third machine of the same
+kind passed with the same verdict and the same
+synthesis and placement figures, but its figures parted from run 023's from
+the clock-tree stage on (2,071 tree-stage hold buffers against 2,230, setup
++0.452 against +0.471 ns at slow, 61.73 against 61.80 mW). The figures in
+this file therefore repeat at 12 threads on the machines of runs 021 and 023,
+while elsewhere only the verdict and the figures up to placement are known to
+repeat. `make hold-report`, `make correlation` and
 `make workload` can be run alone.
 
 `build/` holds every result and is not committed; every stage reruns when the
