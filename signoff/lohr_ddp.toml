@@ -86,6 +86,13 @@ top = "csr_core_tb"
 files = ["tests/extra/csr_core_tb.sv"]
 plusargs = ["+test=requests"]
 
+# ring writes and read-backs of the top through the register port, which the
+# mutant check runs and a release does not count
+[[extra_bench]]
+top = "ring_access_tb"
+files = ["tb/axil_master.sv", "tests/extra/ring_access_tb.sv"]
+plusargs = ["+test=ring_access"]
+
 # frozen outline, from the synthesis of the frozen RTL at 46% utilization
 [[goal]]
 figure = "core_width_um"
