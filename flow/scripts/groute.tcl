@@ -37,7 +37,19 @@ repair_timing -setup -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
+
+# The incremental route reroutes only the nets that repair touched, and in
+# run 026 it ended with overflow (GRT-0116) after a clean first route. Its
+# database keeps the congestion markers, and a full route follows.
+if {[catch {global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt} message]} {
+  puts "incremental global route failed: $message"
+  write_db $::env(LOHR_BUILD)/6_groute_incremental_failed.odb
+  if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/groute_congestion_full.rpt \
+        -congestion_report_iter_step 5 -verbose} message]} {
+    write_db $::env(LOHR_BUILD)/6_groute_failed.odb
+    error $message
+  }
+}
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
