@@ -320,6 +320,24 @@ before and after the ring accesses.
        written
      - the error flag, and no ring access starts
 
+Ring access bench
+-----------------
+
+``ring_access_tb`` in ``tests/extra/ring_access_tb.sv`` is the third
+``[[extra_bench]]``, a bench of the top that drives only its ports. It sets
+the ring test and runs 192 ring writes of distinct patterns over 96 places in
+every bank, and 958 ring reads of the words just written and of earlier
+ones, with idle gaps of 0 to 7 cfg_clk cycles between accesses. Every
+RDATA, RING_RDATA_HI and response is checked. The first pass puts the cfg_clk
+edge 0.3 ns after core_clk's, as every other bench does, and the second puts
+it in the same time step.
+
+The second pass matters because the benches run without delays. With the
+cfg_clk edge 0.3 ns late, csr sees a value that core_clk launched on the
+shared edge at once, where the crossing's hold timing makes silicon see the
+old value until the next cfg_clk edge. Only the second pass shows csr the
+values from before a shared edge. The run takes 0.3 s.
+
 Mutant survivors
 ----------------
 
@@ -392,6 +410,22 @@ fault planted, built with Verilator, and on ``rtl/`` itself.
      - fails. WINDOW_CYCLES and WINDOW_CYCLES_MAX read 4,202,643 after the
        third window.
      - passes
+
+The reset repair (dcd2e9c, f1575c8) moved the draw in ``csr`` and
+``csr_core``. ``make function`` at 5e5243b, with the ring access bench,
+caught 29 of 30 mutants over all modules and 18 of 20 in control logic, and
+the main testbench alone 27 of 30 and 17 of 20; lines 99.1% and branches
+98.5% by the main testbench alone. Mutant 6 of that draw (``csr_core`` back
+to IDLE instead of RESPOND after a ring access) survived the benches at
+f1575c8. It leaves ``response_valid`` high while idle, so ``csr`` can take a
+stale response for the next ring read. The main testbench misses it because
+of the 0.3 ns cfg_clk edge described above, and the second pass of
+``ring_access_tb`` catches it. A copy of ``rtl/`` with the fault planted by
+hand failed that pass at its first RING_READ, as did the mutant check's own
+build with the mutant selected, while the main testbench passed on the copy.
+The survivors of that draw are 13 (``header_valid`` never reset), 94 (the
+counter index compare, caught only by ``csr_core_tb``) and 96
+(``read0_valid`` never reset), described below.
 
 The survivors are listed below with what was found about each, beside the
 two mutants that the slot sweep and the third window of ``long_gap`` now

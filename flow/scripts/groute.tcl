@@ -39,8 +39,8 @@ global_route -start_incremental
 detailed_placement
 
 # The incremental route reroutes only the nets that repair touched, and in
-# run 026 it ended with overflow (GRT-0116) after a clean first route. Its
-# database keeps the congestion markers, and a full route follows.
+# run 026 it ended with overflow (GRT-0116) after a clean first route, with
+# no report and no markers. Its database is kept, and a full route follows.
 if {[catch {global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt} message]} {
   puts "incremental global route failed: $message"
   write_db $::env(LOHR_BUILD)/6_groute_incremental_failed.odb

@@ -149,10 +149,12 @@ side:
 
     make ci
 
-It runs the model's tests, the four-state check after reset, the directed
-cases of the second review (`make directed`), `signoff run
+It runs the model's tests, the four-state check after reset, the check of
+the clears that feed registers read across the clock domains on the
+synthesized netlist (`make cross-reset`), the nine directed cases of the
+second review and the reset repair (`make directed`), `signoff run
 signoff/lohr_ddp.toml --only lock,design,bench,mutants,coverage` (the header
-gap bench included), the flow through placement, the placed floorplan check
+gap, csr_core and ring access benches included), the flow through placement, the placed floorplan check
 (`scripts/check_floorplan.py`), the scan shift and `signoff run --early` on
 the placed database.
 
@@ -165,8 +167,9 @@ the die, the port table and the keep-out), `make pin-table` (the pin tables
 of `doc/integration.rst` from the abstract), `make xcheck` and `make scan-shift`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (the flow runs
-on 12 threads, `LOHR_THREADS`), writes the views, runs the project's own checks (the abstract and the timing models, the
-four-state check after reset, scan shift through the four chains,
+on 12 threads, `LOHR_THREADS`), writes the views, runs the project's own
+checks (the abstract and the timing models, the four-state check after
+reset, the clears of the cross-domain registers' inputs, scan shift through the four chains,
 utilization, keep-out and layer checks, track use, the IR feed points against
 `signoff/lohr_ddp.power.toml`, the clock report and the hold buffers by group)
 and then `signoff run signoff/lohr_ddp.toml --record`, which writes
