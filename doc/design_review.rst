@@ -269,7 +269,8 @@ wording, and went into the interface and integration notes.
        edges 3 and 4.
      - serious
      - fixed. The ready synchronizer has no reset.
-     - ``cfg_reset_first_access`` fails on 7b8d0cd and passes from dcd2e9c
+     - ``cfg_reset_first_access`` fails on 7b8d0cd and passes from dcd2e9c;
+       laid out in run 026, not signed off
    * - DR-20
      - A core reset during the ring test with a header held at the echo
        input through the release. The header taken at core_clk edge 4 is
@@ -279,7 +280,8 @@ wording, and went into the interface and integration notes.
      - serious
      - fixed. The copies have no reset and follow CONTROL.RING_TEST in reset
        too.
-     - ``ring_test_core_reset`` fails on 7b8d0cd and passes from dcd2e9c
+     - ``ring_test_core_reset`` fails on 7b8d0cd and passes from dcd2e9c;
+       laid out in run 026, not signed off
    * - DR-21
      - A core reset that falls just before a core_clk edge during a RING_READ.
        The port 1 valid flag clears between edges and reaches
@@ -293,8 +295,9 @@ wording, and went into the interface and integration notes.
        cycles after taking the response, with OKAY only while the ready flag
        stayed high.
      - ``make cross-reset`` on the synthesized netlist (fails on 7b8d0cd's
-       netlist, and on ``tests/fixtures/cross_reset_async.v``). A zero-delay
-       simulation cannot show the split itself.
+       netlist, and on ``tests/fixtures/cross_reset_async.v``), and passes
+       in run 026's ``make signoff``. A zero-delay simulation cannot show the
+       split itself.
    * - DR-22
      - A core reset after csr took the response. The synchronous copy clears
        ``response_valid`` and ``response_error`` before csr completes, so a

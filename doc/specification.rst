@@ -747,8 +747,8 @@ Known limitations
    * - ``LANES = 2`` is not built
      - One lane was chosen at the first synthesis, and elaboration stops
        with any other value.
-   * - Three mutants survive in the sign-off mutant check (13 and 98, whose
-       registers are never reset but are loaded on every cycle, and 96, the
+   * - Three mutants survive in the sign-off mutant check (13 and 96, whose
+       registers are never reset but are loaded on every cycle, and 94, the
        counter index compare in ``csr_core``)
      - The first two change nothing that a port can see. The third is
        caught by the unit testbench ``csr_core_tb``, which the check does not

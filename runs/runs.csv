@@ -31,3 +31,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,logic_cells,no
 024_clock_aware_scan_and_tree_legalization,72466f7,groute,-0.540,-4.400,0.021,0,,,61098,stopped by the -0.5 ns route limit on an FFT stage 1 path; limit set to -0.7 ns in a871fdf from run 023's global-route to routed bias
 024_clock_aware_scan_and_tree_legalization,a871fdf,signoff,0.459,,0.060,,0,1510328,61098,SIGNOFF FAIL on one item: port skew 0.688 ns on scan_out[1] whose chain tail is in bank 4's slice; 28 checks pass; hold buffers 3138 to 1862 (scan data 1603 to 527, SRAM inputs 337 to 86); banks 3 and 4 lead 0.952/0.937 ns
 025_scan_tail_rebuild,7c6e678,signoff,0.343,,0.057,,0,1510430,61098,make signoff from an empty build exit 0: SIGNOFF PASS with 29 checks and every own check passed; port skew 0.254 ns; hold buffers 1879 (scan data 496 SRAM inputs 116); setup correlation at slow 174 ps at worst (187 of 200 within 20 ps)
+026_reset_repair,f1575c8,groute,-0.597,,,,,,,make signoff from an empty build stopped at the incremental global route after repair with GRT-0116; 910e45c routes every net again after such a failure
+026_reset_repair,910e45c,signoff,0.323,,0.047,0,0,1516831,61407,same build continued from global route: SIGNOFF FAIL on rtl (782 register next states unmatched by name) and electrical (fanout 16 at a port0_clk tree buffer); every own check passed; hold buffers 1958

@@ -107,6 +107,22 @@ passed (run 023). Run records are in `runs/`.
 
 Open:
 
+- the reset repair (commits dcd2e9c and f1575c8: csr's ready synchronizer
+  without reset, the ring test copies following CONTROL.RING_TEST in reset,
+  every input of a register read across the clock domains changing only on
+  an edge, and csr completing a core access two cfg_clk cycles after taking
+  the response) is laid out but not signed off. Run 026 (`make signoff` in an
+  empty build, continued from global route at `910e45c` after the
+  incremental global route failed at `f1575c8`) passed every own check, the
+  new `make cross-reset` included, and 27 sign-off checks, with setup
+  +0.323 ns and hold +0.047 ns, and failed two: `electrical` (one clock
+  buffer of `read0_data`'s gated clock drives 16 sinks, against 8) and `rtl`
+  (782 register next states that the check could not pair by name, while
+  `equiv` and `gatesim` passed). Both stand in `signoff/pending`
+  (`runs/026_reset_repair.rst`, picture `doc/images/routed_026.png`).
+  Release 1.0 and the figures of this file predate the repair, so release
+  1.0 carries the three reset defects that it mends (DR-19 to DR-21 in
+  `doc/design_review.rst`);
 - the flow after the release is signed off by run 025, not released.
   Commit `72466f7` orders each scan chain along the clock branch of the
   flop before it (55% to 25% of consecutive flops on different clock nets)
@@ -130,7 +146,8 @@ Open:
   for on a GDS without metal fill, and the SRAMs are black boxes;
 - `LANES = 2` is not implemented and stops elaboration (one lane was chosen at
   the first synthesis);
-- three mutant survivors, with reasons in `doc/verification.rst`;
+- mutant survivors 13, 94 and 96 of the current draw, with reasons in
+  `doc/verification.rst`;
 - the detailed router misreads the stored wires of nets to SRAM pins and
   ports once a routed database is read again (DRT-1010), so the ECO stage
   routes those nets again as well.
