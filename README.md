@@ -209,6 +209,11 @@ content of its inputs changes.
 
 ## CI time
 
+`.ci/run` in a fresh clone of `348fa64` with an empty `build/` (the reset
+repair's checks included: nine directed cases, `make cross-reset`, three
+extra benches) passed on the developers' machine in about 24 minutes,
+while no other run shared it after its first minutes.
+
 CI passed in 887 s (14.8 minutes) at commit `2edfa4f`, with
 `.ci/run` starting the steps side by side (`make -j 6 ci`), against an aim of
 20 minutes. The serial `make ci` before it took 1,336 s. Synthesis and
