@@ -211,7 +211,7 @@ content of its inputs changes.
 
 `.ci/run` in a fresh clone of `348fa64` with an empty `build/` (the reset
 repair's checks included: nine directed cases, `make cross-reset`, three
-extra benches) passed on the developers' machine in about 24 minutes,
+extra benches) passed on the developers' machine in 12 min 50 s (09:59:50 to 10:12:40),
 while no other run shared it after its first minutes.
 
 CI passed in 887 s (14.8 minutes) at commit `2edfa4f`, with
