@@ -56,10 +56,12 @@ module csr (
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     WRITE_ACCEPT,
     READ_ACCEPT,
+    WRITE_COMMIT,
+    READ_COMMIT,
     CORE_WAIT,
     CORE_CHECK,
     CORE_CONFIRM,
@@ -67,14 +69,19 @@ module csr (
     READ_RESPONSE
   } state_t;
 
-  state_t      state;
+  (* fsm_encoding = "none" *) state_t state;
   state_t      state_next;
   logic [1:0]  ready_stage;
   logic        core_ready_sync;
   logic [9:0]  write_word;
   logic [9:0]  read_word;
-  logic        write_counter;
-  logic        read_counter;
+  logic        handshake;
+  logic        commit_write;
+  logic        commit_read;
+  logic [9:0]  word;
+  logic [31:0] wdata;
+  logic [3:0]  wstrb;
+  logic        word_counter;
   logic        write_core;
   logic        read_core;
   logic        write_local;
@@ -114,18 +121,38 @@ module csr (
   // an address off a word boundary matches no register
   assign write_word = (s_axil_awaddr[1:0] == 2'b00) ? s_axil_awaddr[11:2] : UNALIGNED;
   assign read_word = (s_axil_araddr[1:0] == 2'b00) ? s_axil_araddr[11:2] : UNALIGNED;
-  assign write_counter = (write_word >= COUNTER_FIRST) & (write_word <= COUNTER_LAST);
-  assign read_counter = (read_word >= COUNTER_FIRST) & (read_word <= COUNTER_LAST);
-  assign write_core = write_counter | (write_word == RING_WRITE) | (write_word == RING_READ);
-  assign read_core = read_counter | (read_word == RING_WRITE) | (read_word == RING_READ);
-  assign write_local = (write_word == ID) | (write_word == CONTROL) | (write_word == STATUS)
-                     | (write_word == SCRATCH) | (write_word == RING_ADDR) | (write_word == RING_WDATA_LO)
-                     | (write_word == RING_WDATA_HI) | (write_word == RING_RDATA_HI);
+
+  // handshake and access capture
+  // An access takes effect in the commit state, one cycle after its
+  // handshake, from these copies. A cfg reset can clear the ready outputs
+  // between two edges, and only the handshake flag sees that, so every
+  // register and request behind the port changes on a clock edge alone.
+  always_ff @(posedge clk) begin
+    handshake <= (s_axil_awvalid & s_axil_awready & s_axil_wvalid & s_axil_wready)
+               | (s_axil_arvalid & s_axil_arready);
+    if (state == WRITE_ACCEPT) begin
+      word <= write_word;
+      wdata <= s_axil_wdata;
+      wstrb <= s_axil_wstrb;
+    end else if (state == READ_ACCEPT) begin
+      word <= read_word;
+    end
+  end
+
+  assign commit_write = (state == WRITE_COMMIT) & handshake;
+  assign commit_read = (state == READ_COMMIT) & handshake;
+
+  assign word_counter = (word >= COUNTER_FIRST) & (word <= COUNTER_LAST);
+  assign write_core = word_counter | (word == RING_WRITE) | (word == RING_READ);
+  assign read_core = write_core;
+  assign write_local = (word == ID) | (word == CONTROL) | (word == STATUS)
+                     | (word == SCRATCH) | (word == RING_ADDR) | (word == RING_WDATA_LO)
+                     | (word == RING_WDATA_HI) | (word == RING_RDATA_HI);
 
   always_comb begin
     read_local = 1'b1;
     local_value = 32'd0;
-    case (read_word)
+    case (word)
       ID: local_value = ID_VALUE;
       CONTROL: local_value = {31'd0, ring_test};
       STATUS: local_value = {30'd0, core_ready_sync, core_ring_idle};
@@ -139,8 +166,8 @@ module csr (
   end
 
   // crossing to csr_core
-  assign issue = ((state == WRITE_ACCEPT) & (write_word == RING_WRITE) & core_ready_sync)
-               | ((state == READ_ACCEPT) & read_core & (read_word != RING_WRITE) & core_ready_sync);
+  assign issue = (commit_write & (word == RING_WRITE) & core_ready_sync)
+               | (commit_read & read_core & (word != RING_WRITE) & core_ready_sync);
   assign response_match = response_valid & (response_seq == request_seq);
 
   // A response is taken when it arrives and completes two cycles later. A
@@ -162,8 +189,8 @@ module csr (
     end else if (issue) begin
       request_valid <= 1'b1;
       request_seq <= ~response_seq;
-      request_write <= state == WRITE_ACCEPT;
-      request_index <= (state == WRITE_ACCEPT) ? write_word[5:0] : read_word[5:0];
+      request_write <= commit_write;
+      request_index <= word[5:0];
     end else if (finish) begin
       request_valid <= 1'b0;
     end
@@ -176,8 +203,8 @@ module csr (
   always_ff @(posedge clk) begin
     if (!clear_n) begin
       ring_test <= 1'b0;
-    end else if ((state == WRITE_ACCEPT) & (write_word == CONTROL) & s_axil_wstrb[0]) begin
-      ring_test <= s_axil_wdata[0];
+    end else if (commit_write & (word == CONTROL) & wstrb[0]) begin
+      ring_test <= wdata[0];
     end
   end
 
@@ -193,16 +220,24 @@ module csr (
         end
       end
 
-      WRITE_ACCEPT: begin
-        if (issue) begin
+      WRITE_ACCEPT: state_next = WRITE_COMMIT;
+      READ_ACCEPT: state_next = READ_COMMIT;
+
+      // no handshake means that a cfg reset cut the access
+      WRITE_COMMIT: begin
+        if (!handshake) begin
+          state_next = IDLE;
+        end else if (issue) begin
           state_next = CORE_WAIT;
         end else begin
           state_next = WRITE_RESPONSE;
         end
       end
 
-      READ_ACCEPT: begin
-        if (issue) begin
+      READ_COMMIT: begin
+        if (!handshake) begin
+          state_next = IDLE;
+        end else if (issue) begin
           state_next = CORE_WAIT;
         end else begin
           state_next = READ_RESPONSE;
@@ -253,12 +288,12 @@ module csr (
       if ((state == CORE_WAIT) & response_match) begin
         response_ok <= ~response_error;
       end
-      if (state == WRITE_ACCEPT) begin
+      if (state == WRITE_COMMIT) begin
         access_write <= 1'b1;
         access_ring_read <= 1'b0;
-      end else if (state == READ_ACCEPT) begin
+      end else if (state == READ_COMMIT) begin
         access_write <= 1'b0;
-        access_ring_read <= read_word == RING_READ;
+        access_ring_read <= word == RING_READ;
       end
     end
   end
@@ -284,9 +319,9 @@ module csr (
     if (!rst_n) begin
       s_axil_bresp <= OKAY;
       s_axil_rresp <= OKAY;
-    end else if ((state == WRITE_ACCEPT) & ~issue) begin
+    end else if (commit_write & ~issue) begin
       s_axil_bresp <= (write_local | (write_core & core_ready_sync)) ? OKAY : SLVERR;
-    end else if ((state == READ_ACCEPT) & ~issue) begin
+    end else if (commit_read & ~issue) begin
       s_axil_rresp <= (read_local | (read_core & core_ready_sync)) ? OKAY : SLVERR;
     end else if (finish) begin
       if (finish_ok) begin
@@ -302,7 +337,7 @@ module csr (
   // register file
   clock_gate u_scratch_gate (
     .clk        (clk),
-    .enable     ((state == WRITE_ACCEPT) & (write_word == SCRATCH)),
+    .enable     (commit_write & (word == SCRATCH)),
     .test_enable(scan_en),
     .gated_clk  (scratch_clk)
   );
@@ -312,8 +347,8 @@ module csr (
       scratch <= 32'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (s_axil_wstrb[b]) begin
-          scratch[8*b +: 8] <= s_axil_wdata[8*b +: 8];
+        if (wstrb[b]) begin
+          scratch[8*b +: 8] <= wdata[8*b +: 8];
         end
       end
     end
@@ -321,7 +356,7 @@ module csr (
 
   clock_gate u_address_gate (
     .clk        (clk),
-    .enable     (((state == WRITE_ACCEPT) & (write_word == RING_ADDR)) | ~clear_n),
+    .enable     ((commit_write & (word == RING_ADDR)) | ~clear_n),
     .test_enable(scan_en),
     .gated_clk  (address_clk)
   );
@@ -331,18 +366,18 @@ module csr (
     if (!clear_n) begin
       ring_address <= 13'd0;
     end else begin
-      if (s_axil_wstrb[0]) begin
-        ring_address[7:0] <= s_axil_wdata[7:0];
+      if (wstrb[0]) begin
+        ring_address[7:0] <= wdata[7:0];
       end
-      if (s_axil_wstrb[1]) begin
-        ring_address[12:8] <= s_axil_wdata[12:8];
+      if (wstrb[1]) begin
+        ring_address[12:8] <= wdata[12:8];
       end
     end
   end
 
   clock_gate u_wdata_lo_gate (
     .clk        (clk),
-    .enable     (((state == WRITE_ACCEPT) & (write_word == RING_WDATA_LO)) | ~clear_n),
+    .enable     ((commit_write & (word == RING_WDATA_LO)) | ~clear_n),
     .test_enable(scan_en),
     .gated_clk  (wdata_lo_clk)
   );
@@ -352,8 +387,8 @@ module csr (
       ring_wdata_lo <= 32'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (s_axil_wstrb[b]) begin
-          ring_wdata_lo[8*b +: 8] <= s_axil_wdata[8*b +: 8];
+        if (wstrb[b]) begin
+          ring_wdata_lo[8*b +: 8] <= wdata[8*b +: 8];
         end
       end
     end
@@ -361,7 +396,7 @@ module csr (
 
   clock_gate u_wdata_hi_gate (
     .clk        (clk),
-    .enable     (((state == WRITE_ACCEPT) & (write_word == RING_WDATA_HI)) | ~clear_n),
+    .enable     ((commit_write & (word == RING_WDATA_HI)) | ~clear_n),
     .test_enable(scan_en),
     .gated_clk  (wdata_hi_clk)
   );
@@ -371,8 +406,8 @@ module csr (
       ring_wdata_hi <= 32'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (s_axil_wstrb[b]) begin
-          ring_wdata_hi[8*b +: 8] <= s_axil_wdata[8*b +: 8];
+        if (wstrb[b]) begin
+          ring_wdata_hi[8*b +: 8] <= wdata[8*b +: 8];
         end
       end
     end
@@ -396,11 +431,11 @@ module csr (
   end
 
   // read data
-  assign load_rdata = (state == READ_ACCEPT) | finish;
+  assign load_rdata = commit_read | finish;
 
   always_comb begin
     rdata_next = 32'd0;
-    if (state == READ_ACCEPT) begin
+    if (commit_read) begin
       rdata_next = local_value;
     end else if (finish_ok) begin
       rdata_next = response_data[31:0];

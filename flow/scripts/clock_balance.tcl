@@ -120,3 +120,72 @@ proc delay_clock_net {net_name pins target} {
   }
   puts [format "%s: %d delay cells, %.3f ns from the target at slow" $net_name $count $gap]
 }
+
+# Liberty's fanout limit binds the clock nets as well, and the repairs leave
+# them alone. The tree builder can still give a small gated branch one buffer
+# for all its sinks (16 on port0_clk in run 026), so every tree net with more
+# loads than the limit gets buffers, each taking up to the limit of loads
+# that lie next to one another along x.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+
+  # tree nets, upwards from every clock pin through buffers and gates
+  set seen {}
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+      dict set seen [$net getName] 1
+      lappend nets $net
+      set source [driver $net]
+      if {$source eq "NULL"} {
+        break
+      }
+      set inst [$source getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_buffer $inst] || [string match sg13g2_inv_* $master]} {
+        set net [[$inst findITerm A] getNet]
+      } elseif {[string match sg13g2_*lgcp_* $master]} {
+        set net [[$inst findITerm CLK] getNet]
+      } else {
+        break
+      }
+    }
+  }
+
+  set count 0
+  foreach net $nets {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set cell [[[$source getInst] getMaster] getName]
+    if {![is_buffer [$source getInst]]} {
+      set cell sg13g2_buf_8
+    }
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x [expr {double([tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]]) / [llength $members] / $micron}]
+      set y [expr {double([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]]) / [llength $members] / $micron}]
+      insert_buffer -buffer_cell $cell -load_pins [lmap member $members {lindex $member 2}] -location [list $x $y] \
+        -buffer_name clock_split_$count -net_name clock_split_net_$count
+      incr count
+    }
+    puts "clock fanout: [$net getName] split into $groups branches"
+  }
+  return $count
+}

@@ -138,6 +138,12 @@ foreach pin [all_registers -clock cfg_clk -clock_pins] {
 }
 delay_clock_net [[[$block findBTerm cfg_clk] getNet] getName] $cfg_sinks [mean [arrivals $core_sinks slow]]
 
+# clock nets over the fanout limit
+if {[split_clock_fanout 8] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Port budgets follow the mean clock arrival once the tree is built, so the
 # constraints are read again.
 set ::clock_tree_built 1

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corner_slack.tcl
+source [file dirname [info script]]/clock_balance.tcl
 read_db $::env(LOHR_BUILD)/7_route.odb
 set ::clock_tree_built 1
 source $::env(LOHR_SDC)
@@ -47,6 +48,9 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts "eco: $count clock pins buffered"
+
+# clock nets over the fanout limit
+puts "eco: [split_clock_fanout 8] clock buffers added for fanout"
 
 # slew, capacitance, setup and hold repair
 # The clock tree arrives earlier on routed wires than on the estimates that
