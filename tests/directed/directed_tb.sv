@@ -1005,6 +1005,128 @@ module directed_tb;
     reg_write(ADDR_CONTROL, 32'h0, resp);
   endtask
 
+  // handshakes seen by the slave while a write is cut, sampled 0.3 ns before each cfg_clk edge
+  bit watch_cut = 1'b0;
+  int cut_handshakes = 0;
+
+  always @(posedge core_clk)
+    if (watch_cut && !cfg_clk && ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)))
+      cut_handshakes++;
+
+  // The write is driven on the master's own signals, because its write task
+  // would keep the valids up until the falling edge after the reset. The
+  // reset falls 10.5 ns after the edge that raises AWREADY, about half a
+  // cfg_clk cycle before the edge that would complete the handshake, and the
+  // master lowers both valids with it.
+  task automatic cut_write(input logic [11:0] address, input logic [31:0] data, input int length);
+    realtime ready_time;
+
+    @(posedge cfg_clk);
+    #(axil.drive_delay);
+    axil.awaddr = address;
+    axil.wdata = data;
+    axil.wstrb = 4'hF;
+    axil.bready = 1'b1;
+    axil.awvalid = 1'b1;
+    axil.wvalid = 1'b1;
+    cut_handshakes = 0;
+    watch_cut = 1'b1;
+
+    @(posedge s_axil_awready);
+    ready_time = $realtime;
+    #10.5;
+    cfg_rst_n = 1'b0;
+    axil.awvalid = 1'b0;
+    axil.wvalid = 1'b0;
+    axil.bready = 1'b0;
+
+    repeat (length)
+      @(posedge cfg_clk);
+    #10.5;
+    cfg_rst_n = 1'b1;
+    watch_cut = 1'b0;
+    $display("  write to 0x%03h cut: AWREADY rose at %0.1f ns, cfg reset of %0d cycles, %0d handshakes",
+             address, ready_time, length, cut_handshakes);
+    if (cut_handshakes != 0)
+      fail($sformatf("%0d handshakes on the write to 0x%03h cut by the cfg reset", cut_handshakes, address));
+  endtask
+
+  task automatic wait_windows(input int count, input int limit);
+    for (int i = 0; i < limit / 1000 && windows_out < count; i++)
+      core_wait(1000);
+  endtask
+
+  // A CONTROL write that sets RING_TEST is cut by a cfg reset with a window
+  // out, and the next echo must open the following window.
+  task automatic case_cfg_reset_cut_control_write();
+    int base = 400;
+    int lengths [2] = '{4, 8};
+    int tag;
+
+    for (tag = base; tag < base + 64; tag++)
+      send_echo(tag);
+    wait_windows(1, 30_000);
+    $display("echoes %0d..%0d in, windows out %0d", base, tag - 1, windows_out);
+    if (windows_out != 1)
+      fail($sformatf("%0d windows out before the cut, expected 1", windows_out));
+    expect_counter(ADDR_RESYNCS, "RESYNCS", 1);
+
+    foreach (lengths[i]) begin
+      cut_write(ADDR_CONTROL, 32'h1, lengths[i]);
+
+      // send_beat samples tready at the falling edge, so it must start early in a core_clk cycle or the
+      // header is taken twice
+      core_wait(1);
+      send_echo(tag);
+      wait_windows(2 + i, 30_000);
+      $display("  echo %0d in: windows out %0d (expected %0d)", tag, windows_out, 2 + i);
+      if (windows_out != 2 + i)
+        fail($sformatf("the window that echo %0d completes did not leave the beam output after a cfg reset of %0d cycles",
+                       tag, lengths[i]));
+      expect_counter(ADDR_RESYNCS, "RESYNCS", 1);
+      tag++;
+    end
+    show_counters();
+  endtask
+
+  // A RING_WRITE of pattern Q over pattern P is cut by a cfg reset in the
+  // ring test, and the word must still hold P.
+  task automatic case_cfg_reset_cut_ring_write();
+    int lengths [2] = '{4, 8};
+    int bank = 3;
+    int row;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word;
+    logic [1:0] resp;
+    longint cycles;
+
+    foreach (lengths[i]) begin
+      row = 300 + i;
+      old_word = pattern(bank, row);
+      new_word = ~old_word;
+      reg_write(ADDR_CONTROL, 32'h1, resp);
+      wait_ring_idle(2000, cycles);
+      ring_write(bank, row, old_word, resp);
+      if (resp !== OKAY)
+        fail($sformatf("ring write of bank %0d row %0d gave response %0d", bank, row, resp));
+      reg_write(ADDR_RING_WDATA_LO, new_word[31:0], resp);
+      reg_write(ADDR_RING_WDATA_HI, new_word[63:32], resp);
+
+      cut_write(ADDR_RING_WRITE, 32'h0, lengths[i]);
+
+      reg_write(ADDR_CONTROL, 32'h1, resp);
+      wait_ring_idle(2000, cycles);
+      ring_read(bank, row, word, resp);
+      $display("  bank %0d row %0d after a cfg reset of %0d cycles: response %0d, data 0x%016h (P 0x%016h, Q 0x%016h)",
+               bank, row, lengths[i], resp, word, old_word, new_word);
+      if (resp !== OKAY || word !== old_word)
+        fail($sformatf("RING_READ of bank %0d row %0d gave response %0d data 0x%016h, expected OKAY 0x%016h",
+                       bank, row, resp, word, old_word));
+    end
+    reg_write(ADDR_CONTROL, 32'h0, resp);
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name))
       case_name = "none";
@@ -1020,6 +1142,8 @@ module directed_tb;
       "clears_on_own_edge": case_clears_on_own_edge();
       "cfg_reset_first_access": case_cfg_reset_first_access();
       "ring_test_core_reset": case_ring_test_core_reset();
+      "cfg_reset_cut_control_write": case_cfg_reset_cut_control_write();
+      "cfg_reset_cut_ring_write": case_cfg_reset_cut_ring_write();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     finish_case();

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 OUT=build/directed
-CASES=${*:-gap_600 gap_threshold early_by_eight core_reset_ring_read test_open_windows test_paused_echo clears_on_own_edge cfg_reset_first_access ring_test_core_reset}
+CASES=${*:-gap_600 gap_threshold early_by_eight core_reset_ring_read test_open_windows test_paused_echo clears_on_own_edge cfg_reset_first_access ring_test_core_reset cfg_reset_cut_control_write cfg_reset_cut_ring_write}
 LIST="import json, sys; print(' '.join(json.load(sys.stdin)['files']))"
 
 # RTL_COMMIT=HASH builds the bench on that commit's RTL instead of the worktree's
