@@ -546,7 +546,8 @@ module directed_tb;
             // 0.1 ns after a core edge lies just before a cfg_clk edge
             #(phase == 0 ? 0.1 : 4.0);
             ack_at_reset = dut.u_csr_core.response_valid;
-            waiting_at_reset = dut.u_csr.state == dut.u_csr.CORE_WAIT;
+            // a request outstanding, or issued at the next edge
+            waiting_at_reset = dut.u_csr.request_valid || dut.u_csr.issue;
             core_rst_n = 1'b0;
             reset_time = $realtime;
           end
