@@ -251,6 +251,8 @@ The repaired reset scheme (specification, Clocks and resets) was then reviewed
 by working cases through the documents alone, edge by edge. DR-22 to DR-27 are
 its findings that changed the RTL or the documents. Its remaining points were
 wording, and went into the interface and integration notes.
+DR-28 is a fault of the repaired scheme at the AXI4-Lite port, found by
+working a cut transfer through the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +354,15 @@ wording, and went into the interface and integration notes.
      - the interface's resets table gives the minimum width as a requirement
        on the chip.
      - not tested; outside the stated use
+   * - DR-28
+     - A CONTROL or RING_WRITE write whose AWREADY and WREADY rose at edge
+       k, with ``cfg_rst_n`` falling before edge k+1 and the master lowering
+       its valids with it. The transaction state clears from the synchronous
+       copy, so at edge k+1 it still took the write from the port without a
+       handshake. The core domain saw RING_TEST for a few cycles and
+       discarded its windows, or the ring word was written.
+     - serious
+     - fixed. csr records the handshake in a flag without reset and commits
+       the access one edge later from copies of the word, data and strobes.
+     - ``cfg_reset_cut_control_write`` and ``cfg_reset_cut_ring_write`` fail
+       on 1477567 and pass from 8f262b9

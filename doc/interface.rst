@@ -401,15 +401,13 @@ Outcomes where requests meet
      - the response is discarded when it arrives. The core side finishes the
        access with the RING_ADDR and RING_WDATA values that it captured when
        it accepted the request, so clearing them does not change the access.
-   * - cfg_rst_n asserted during a write
-     - a write handshaken on the last cfg_clk edge before the fall takes
-       effect but gets no response. So does a write whose AWREADY and WREADY
-       were high when the reset fell, with the address, data and strobes on
-       the port at the next edge, because the transaction state runs on
-       until the third or fourth edge after the fall. A CONTROL write that
-       sets RING_TEST this way is cleared again by the reset, so the core
-       domain sees a ring test of four to eight core_clk cycles, which
-       discards the pending windows and invalidates every slot.
+   * - cfg_rst_n asserted during an access
+     - a write or read handshaken on a cfg_clk edge before the fall takes
+       effect on the next edge but gets no response. An access whose ready
+       outputs were high when the reset fell has no handshake and changes
+       nothing. Where the fall meets the setup window of the handshake edge,
+       whether that access takes effect is undefined, as it is for the
+       master.
 
 Resets
 ------

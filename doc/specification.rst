@@ -539,8 +539,9 @@ feeds one of them, through logic or through the enable of its clock gate, is
 cleared by the synchronous copy too or has no reset, so that the inputs of a
 register that the other domain reads change only on an edge of its clock:
 
-* in ``csr``, the transaction state and the access flags, and the ready
-  synchronizer (no reset),
+* in ``csr``, the transaction state and the access flags, and with no reset
+  the ready synchronizer, the handshake flag and the copies of the word,
+  write data and strobes,
 * in ``csr_core``, the state, the accepting flag (the ready flag's copy on
   the synchronous clear), the ring access flags, the event counters, the
   window cycle registers and ``ring_idle_stage``, the first of the two flops
@@ -560,9 +561,19 @@ port shows no ready or valid from the moment ``cfg_rst_n`` falls, while the
 transaction state runs on until the synchronous copy clears it. Because the
 two synchronizers can release one edge apart, the state leaves idle only while
 the reset synchronizer's output is high, and the handshake outputs load only
-while the synchronous copy is high. A master whose outputs clear
-asynchronously can change them between two cfg_clk edges as the reset falls,
-so a transfer that it had presented then can still take effect.
+while the synchronous copy is high.
+
+``csr`` raises the ready outputs of an access for one cycle (the accept
+state) and copies the word address, write data and strobes at its end. The
+flag ``handshake`` records whether VALID and READY were both high at that
+edge. The access takes effect in the following commit state, on the next
+edge, only if the flag is set: the register writes, the request to
+``csr_core`` and the response code all come from the copies and the flag. A
+reset that clears the ready outputs before the handshake edge therefore
+leaves every register unchanged, although the transaction state still
+passes through the commit state. The flag is the only register that samples
+the cleared ready outputs, and it has a full cycle to settle before anything
+that the core domain reads depends on it.
 
 ``ring_ctrl``'s copies of ``CONTROL.RING_TEST`` (``test_active``,
 ``ring_test_q``, ``discard_echoes``) have no reset and follow the register in

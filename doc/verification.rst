@@ -182,6 +182,20 @@ with the fixes of DR-12, DR-13 and DR-14.
        the release. Expects the header discarded and counted, and every
        pattern read back.
      - fails on 7b8d0cd, passes from dcd2e9c
+   * - ``cfg_reset_cut_control_write``
+     - DR-28
+     - one window out after 64 echoes, then a CONTROL write of RING_TEST whose
+       AWREADY and WREADY rose, cut by ``cfg_rst_n`` 10.5 ns after that edge
+       and held for 4 or 8 cfg_clk cycles, the master lowering its valids
+       with it. Expects no handshake, the next echo's window at the beam
+       output and RESYNCS unchanged.
+     - fails on 1477567, passes from 8f262b9
+   * - ``cfg_reset_cut_ring_write``
+     - DR-28
+     - in the ring test, pattern P written to a word, RING_WDATA set to its
+       complement Q, then a RING_WRITE cut the same way. Expects RING_READ
+       to return P with OKAY after the ring test is set again.
+     - fails on 1477567, passes from 8f262b9
 
 The two gap cases take the header after the gap on an exact core cycle,
 counted from the handshake of the header before it, because the header gap

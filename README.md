@@ -168,8 +168,8 @@ side:
 
 It runs the model's tests, the four-state check after reset, the check of
 the clears that feed registers read across the clock domains on the
-synthesized netlist (`make cross-reset`), the nine directed cases of the
-second review and the reset repair (`make directed`), `signoff run
+synthesized netlist (`make cross-reset`), the eleven directed cases of the
+second review and the reset repairs (`make directed`), `signoff run
 signoff/lohr_ddp.toml --only lock,design,bench,mutants,coverage` (the header
 gap, csr_core and ring access benches included), the flow through placement, the placed floorplan check
 (`scripts/check_floorplan.py`), the scan shift and `signoff run --early` on
