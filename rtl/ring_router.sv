@@ -208,8 +208,8 @@ module ring_router (
   // read port tracking through slice registers and sram
   logic [2:0] port0_valid;
   logic [2:0] port1_valid;
-  logic [2:0] port0_bank [3];
-  logic [2:0] port1_bank [3];
+  logic [2:0][2:0] port0_bank;
+  logic [2:0][2:0] port1_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
