@@ -140,7 +140,7 @@ $(LOHR_BUILD)/7_route.odb: $(LOHR_BUILD)/keys/route
 LOHR_ECO_SETUP_MARGIN ?= 0.12
 LOHR_ECO_HOLD_MARGIN ?= 0.06
 export LOHR_ECO_SETUP_MARGIN LOHR_ECO_HOLD_MARGIN
-eco: $(LOHR_BUILD)/7_eco2.odb
+eco: $(LOHR_BUILD)/7_eco3.odb
 
 $(LOHR_BUILD)/keys/eco: $(LOHR_BUILD)/7_route.odb $(LOHR_FLOW)/scripts/eco.tcl $(LOHR_FLOW)/scripts/eco_extract.tcl \
 		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/parasitics.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
@@ -168,10 +168,28 @@ $(LOHR_BUILD)/7_eco2.odb: $(LOHR_BUILD)/keys/eco2
 	$(call lohr_stage,eco,$(LOHR_ECO2))
 	cp $(LOHR_ECO2)/7_eco.odb $@
 
+# A third round, only where the second one's routed result still misses
+# setup or hold. In run 027 the second round's hold buffers left one output
+# register 0.125 ns short of setup at slow.
+LOHR_ECO3 := $(LOHR_BUILD)/eco3
+
+$(LOHR_BUILD)/keys/eco3: $(LOHR_BUILD)/7_eco2.odb $(LOHR_FLOW)/scripts/eco.tcl $(LOHR_FLOW)/scripts/eco_extract.tcl \
+		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/parasitics.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
+	$(call lohr_key,,$(LOHR_ECO_SETUP_MARGIN) $(LOHR_ECO_HOLD_MARGIN))
+
+$(LOHR_BUILD)/7_eco3.odb: private export LOHR_ECO_IF_VIOLATED := 1
+$(LOHR_BUILD)/7_eco3.odb: $(LOHR_BUILD)/keys/eco3
+	rm -rf $(LOHR_ECO3)
+	mkdir -p $(LOHR_ECO3)
+	ln -s ../7_eco2.odb $(LOHR_ECO3)/7_route.odb
+	$(call lohr_stage,eco_extract,$(LOHR_ECO3))
+	$(call lohr_stage,eco,$(LOHR_ECO3))
+	cp $(LOHR_ECO3)/7_eco.odb $@
+
 # fill, final database, DEF, netlist and extracted timing
 final: $(LOHR_BUILD)/6_final.odb
 
-$(LOHR_BUILD)/keys/final: $(LOHR_BUILD)/7_eco2.odb $(LOHR_FLOW)/scripts/finish.tcl \
+$(LOHR_BUILD)/keys/final: $(LOHR_BUILD)/7_eco3.odb $(LOHR_FLOW)/scripts/finish.tcl \
 		$(LOHR_FLOW)/scripts/corner_slack.tcl $(LOHR_FLOW)/scripts/clock_balance.tcl \
 		$(LOHR_FLOW)/scripts/clock_report.tcl $(LOHR_FLOW)/scripts/parasitics.tcl $(LOHR_FLOW)/scripts/load.tcl $(LOHR_SDC) lohr-key
 	$(call lohr_key)
@@ -261,8 +279,8 @@ hold-report: $(LOHR_BUILD)/reports/hold_buffers.txt
 
 $(LOHR_BUILD)/reports/hold_buffers.txt: $(LOHR_BUILD)/6_final.odb $(LOHR_FLOW)/scripts/hold_buffers.tcl
 	LOHR_HOLD_DB=$(LOHR_BUILD)/6_final.odb LOHR_HOLD_SPEF=$(LOHR_BUILD)/6_final LOHR_HOLD_REPORT=$@ \
-		LOHR_HOLD_STAGES="tree $(LOHR_BUILD)/5_cts.odb groute $(LOHR_BUILD)/6_groute.odb eco $(LOHR_BUILD)/7_eco.odb" \
-		LOHR_HOLD_LAST=eco2 $(OPENROAD) $(LOHR_FLOW)/scripts/hold_buffers.tcl >$(LOHR_BUILD)/logs/hold_buffers.log 2>&1
+		LOHR_HOLD_STAGES="tree $(LOHR_BUILD)/5_cts.odb groute $(LOHR_BUILD)/6_groute.odb eco $(LOHR_BUILD)/7_eco.odb eco2 $(LOHR_BUILD)/7_eco2.odb" \
+		LOHR_HOLD_LAST=eco3 $(OPENROAD) $(LOHR_FLOW)/scripts/hold_buffers.tcl >$(LOHR_BUILD)/logs/hold_buffers.log 2>&1
 
 # timing models against the flat timing of their database, one corner a
 # session on each side

@@ -21,6 +21,14 @@ report_corner_slack $reports/eco_before.txt
 report_worst_paths $reports/eco_before
 write_endpoint_slack $reports/eco_before_endpoints.tsv
 
+# The third round runs only on a result that still misses setup or hold.
+if {[info exists ::env(LOHR_ECO_IF_VIOLATED)] && [sta::endpoint_violation_count max] == 0
+    && [sta::endpoint_violation_count min] == 0} {
+  puts "eco: no setup or hold violation, round skipped"
+  write_db $::env(LOHR_BUILD)/7_eco.odb
+  exit
+}
+
 # placement before the repair
 foreach inst [$block getInsts] {
   set location([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]

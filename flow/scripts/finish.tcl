@@ -1,7 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corner_slack.tcl
 source [file dirname [info script]]/clock_balance.tcl
-read_db $::env(LOHR_BUILD)/7_eco2.odb
+read_db $::env(LOHR_BUILD)/7_eco3.odb
 set ::clock_tree_built 1
 source $::env(LOHR_SDC)
 source [file dirname [info script]]/parasitics.tcl
