@@ -33,3 +33,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,logic_cells,no
 025_scan_tail_rebuild,7c6e678,signoff,0.343,,0.057,,0,1510430,61098,make signoff from an empty build exit 0: SIGNOFF PASS with 29 checks and every own check passed; port skew 0.254 ns; hold buffers 1879 (scan data 496 SRAM inputs 116); setup correlation at slow 174 ps at worst (187 of 200 within 20 ps)
 026_reset_repair,f1575c8,groute,-0.597,,,,,,,make signoff from an empty build stopped at the incremental global route after repair with GRT-0116; 910e45c routes every net again after such a failure
 026_reset_repair,910e45c,signoff,0.323,,0.047,0,0,1516831,61407,same build continued from global route: SIGNOFF FAIL on rtl (782 register next states unmatched by name) and electrical (fanout 16 at a port0_clk tree buffer); every own check passed; hold buffers 1958
+027_cut_access,8f262b9,signoff,-0.125,-0.125,0.056,0,0,1528982,61484,SIGNOFF FAIL on slack (-0.125 ns at slow after the second ECO round's hold buffers) and a stale electrical pending row (fanout met); rtl open as in run 026; every own check passed; IR 0.199%; hold buffers 2289
