@@ -60,6 +60,29 @@ puts "eco: $count clock pins buffered"
 # clock nets over the fanout limit
 puts "eco: [split_clock_fanout 8] clock buffers added for fanout"
 
+# slow data pins at setup endpoints
+# The repair times a net that it changes on its estimate, so a pin swap
+# showed +0.166 ns on FFT stage 1 delay-line inputs that routed to -0.117 ns
+# again (run 028, both rounds). Their driver's edge at the pin was 0.5 ns
+# through the wire. The third round buffers every such pin beside its driver.
+if {[info exists ::env(LOHR_ECO_IF_VIOLATED)]} {
+  set count 0
+  foreach end [sta::find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max 0] {
+    set pin [$end pin]
+    set vertex [lindex [$pin vertices] 0]
+    if {max([$vertex slew rise max], [$vertex slew fall max]) < 0.2e-9} {
+      continue
+    }
+    set source [driver [[sta::sta_to_db_pin $pin] getNet]]
+    lassign [$source getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name setup_edge_buffer_$count -net_name setup_edge_net_$count
+    incr count
+  }
+  puts "eco: $count setup endpoints buffered"
+}
+
 # slew, capacitance, setup and hold repair
 # The clock tree arrives earlier on routed wires than on the estimates that
 # the earlier repairs used, so hold is repaired again here. The margins leave
