@@ -45,7 +45,7 @@ from an empty `build/`) unless the last column names another run. Run 021
 | slew and capacitance | Liberty limits | met | signoff electrical, run 023 |
 | port registers near the mean clock arrival | within 500 ps | met (0.261 ns) | signoff clocks, run 023 |
 | detailed routing, antennas | no violation | none | signoff routing and antenna, run 023 |
-| static IR drop | at most 3% per rail | 0.20% (2.34 mV) | signoff ir, run 023 |
+| static IR drop | at most 1% per rail, the block's share of 3% (the chip keeps 2%) | 0.20% (2.34 mV) | signoff ir, run 023 |
 | LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 023 |
 | DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules left out by the configuration for run time, density rules not asked for on a GDS without metal fill) | signoff drc, run 023 |
 | router-region track use, Metal2 to Metal5 | at most 90% | 85.3% Metal2, 76.3% Metal3, 42.4% Metal4, 32.1% Metal5 | `flow/scripts/track_use.tcl`, run 023 |
@@ -107,22 +107,22 @@ passed (run 023). Run records are in `runs/`.
 
 Open:
 
-- the reset repair (commits dcd2e9c and f1575c8: csr's ready synchronizer
-  without reset, the ring test copies following CONTROL.RING_TEST in reset,
-  every input of a register read across the clock domains changing only on
-  an edge, and csr completing a core access two cfg_clk cycles after taking
-  the response) is laid out but not signed off. Run 026 (`make signoff` in an
-  empty build, continued from global route at `910e45c` after the
-  incremental global route failed at `f1575c8`) passed every own check, the
-  new `make cross-reset` included, and 27 sign-off checks, with setup
-  +0.323 ns and hold +0.047 ns, and failed two: `electrical` (one clock
-  buffer of `read0_data`'s gated clock drives 16 sinks, against 8) and `rtl`
-  (782 register next states that the check could not pair by name, while
-  `equiv` and `gatesim` passed). Both stand in `signoff/pending`
-  (`runs/026_reset_repair.rst`, picture `doc/images/routed_026.png`).
-  Release 1.0 and the figures of this file predate the repair, so release
-  1.0 carries the three reset defects that it mends (DR-19 to DR-21 in
-  `doc/design_review.rst`);
+- the reset repairs are laid out but not yet signed off. Commits dcd2e9c
+  and f1575c8 give csr's ready synchronizer no reset, let the ring test
+  copies follow CONTROL.RING_TEST in reset, make every input of a register
+  read across the clock domains change only on an edge, and complete a core
+  access two cfg_clk cycles after its response (DR-19 to DR-21). `8f262b9`
+  takes every AXI4-Lite access one cycle after its handshake, so that an
+  access cut by `cfg_rst_n` changes nothing (DR-28). Run 026 failed the
+  `electrical` and `rtl` checks (`runs/026_reset_repair.rst`). Run 027, at
+  `8f262b9`, met fanout and the IR-drop share (0.199% of 1%) and failed
+  setup by 0.125 ns after the ECO rounds' hold buffers, with `rtl` still
+  open on registers that synthesis had merged (`runs/027_cut_access.rst`).
+  `0b3d555` keeps every register as a flop of its own, and the `rtl` check
+  on its synthesized netlist passed every point. Run 028 lays out
+  `9d560e2` (third ECO round, routing limit -1.1 ns). Release 1.0 and the
+  figures of this file predate the repairs, so release 1.0 carries the three
+  reset defects DR-19 to DR-21 (DR-28 came in with dcd2e9c);
 - the flow after the release is signed off by run 025, not released.
   Commit `72466f7` orders each scan chain along the clock branch of the
   flop before it (55% to 25% of consecutive flops on different clock nets)
