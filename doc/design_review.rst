@@ -272,7 +272,7 @@ working a cut transfer through the RTL.
      - serious
      - fixed. The ready synchronizer has no reset.
      - ``cfg_reset_first_access`` fails on 7b8d0cd and passes from dcd2e9c;
-       laid out in run 026, not signed off
+       signed off in run 028
    * - DR-20
      - A core reset during the ring test with a header held at the echo
        input through the release. The header taken at core_clk edge 4 is
@@ -283,7 +283,7 @@ working a cut transfer through the RTL.
      - fixed. The copies have no reset and follow CONTROL.RING_TEST in reset
        too.
      - ``ring_test_core_reset`` fails on 7b8d0cd and passes from dcd2e9c;
-       laid out in run 026, not signed off
+       signed off in run 028
    * - DR-21
      - A core reset that falls just before a core_clk edge during a RING_READ.
        The port 1 valid flag clears between edges and reaches
@@ -298,7 +298,7 @@ working a cut transfer through the RTL.
        stayed high.
      - ``make cross-reset`` on the synthesized netlist (fails on 7b8d0cd's
        netlist, and on ``tests/fixtures/cross_reset_async.v``), and passes
-       in run 026's ``make signoff``. A zero-delay simulation cannot show the
+       in the ``make signoff`` of runs 026 to 028. A zero-delay simulation cannot show the
        split itself.
    * - DR-22
      - A core reset after csr took the response. The synchronous copy clears
@@ -365,4 +365,4 @@ working a cut transfer through the RTL.
      - fixed. csr records the handshake in a flag without reset and commits
        the access one edge later from copies of the word, data and strobes.
      - ``cfg_reset_cut_control_write`` and ``cfg_reset_cut_ring_write`` fail
-       on 1477567 and pass from 8f262b9
+       on 1477567 and pass from 8f262b9; signed off in run 028

@@ -441,6 +441,15 @@ The survivors of that draw are 13 (``header_valid`` never reset), 94 (the
 counter index compare, caught only by ``csr_core_tb``) and 96
 (``read0_valid`` never reset), described below.
 
+The commit state of ``csr`` (8f262b9) and the registers kept as flops of
+their own (0b3d555) moved the draw again. ``make function`` at 0b3d555 and
+the sign-off of run 028 both caught 29 of 30 mutants and 18 of 20 in control
+logic, the main testbench alone 27 of 30 and 18 of 20, with lines 98.6% and
+branches 97.9% by the main testbench alone. The survivors are 13 and 94.
+The two cut-access cases of ``make directed`` are not sign-off benches, and
+no sign-off bench cuts an access with a reset, so a mutant that drops the
+handshake flag from csr's commit would survive the mutant check if drawn.
+
 The survivors are listed below with what was found about each, beside the
 two mutants that the slot sweep and the third window of ``long_gap`` now
 catch.

@@ -12,8 +12,8 @@ It is one flat hard macro on IHP SG13G2, closed at 100 MHz on core_clk.
 ![Routed layout: Metal2 in blue, Metal3 in red, Metal4 in green, Metal5 in
 orange, TopMetal1 in grey, SRAMs as their abstracts](doc/images/routed.png)
 
-The picture is the final database of run 021 (`make final-picture`, drawn
-by `flow/scripts/final_picture.py`); run 023 drew the same file byte for byte.
+The picture is the final database of run 028, drawn by
+`flow/scripts/final_picture.py` (the script of `make final-picture`).
 
 Releases are named by commit.
 
@@ -28,34 +28,35 @@ views rule that `6824781` fixed.
 
 ## Targets and results
 
-Figures are from run 023 (`make signoff` at commit `4fb1dba`, the release,
-from an empty `build/`) unless the last column names another run. Run 021
-(commit `778c46d`) gave each of the same figures.
+Figures are from run 028 (`make signoff` in a fresh clone with an empty
+`build/`, continued at commit `9d560e2`, `runs/028_cut_access_signoff.rst`)
+unless the last column names another run. The RTL and flow of that run are
+not yet released (see Status).
 
 | target | requirement | result | from |
 | --- | --- | --- | --- |
-| window time | at most 9,000 cycles | 8,339 cycles | signoff bench `test=workload`, run 023 |
+| window time | at most 9,000 cycles | 8,339 cycles | signoff bench `test=workload`, run 028 |
 | dropped echoes at 9 kHz | 0 | 0 | same run |
-| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,098 | signoff size, run 023 |
-| starting utilization | 46% | 46.0% at floorplan | `scripts/check_floorplan.py`, run 023 |
-| die area (frozen outline) | 5,793,700 to 5,799,600 um2 | 5,796,645 um2 (2,738.40 x 2,116.80 um, core 2,702.88 x 2,079.00 um) | signoff goals, run 023 |
-| setup, func and shift, every corner | no negative slack; aim +0.10 ns | met, +0.471 ns at slow | signoff slack, run 023 |
-| hold, func and shift, every corner | no negative slack; aim +0.05 ns | met, +0.054 ns at fast and +0.159 ns at slow | signoff slack, run 023 |
-| clock-pin slew at typical | at most 150 ps | 93 ps | signoff clocks, run 023 |
-| slew and capacitance | Liberty limits | met | signoff electrical, run 023 |
-| port registers near the mean clock arrival | within 500 ps | met (0.261 ns) | signoff clocks, run 023 |
-| detailed routing, antennas | no violation | none | signoff routing and antenna, run 023 |
-| static IR drop | at most 1% per rail, the block's share of 3% (the chip keeps 2%) | 0.20% (2.34 mV) | signoff ir, run 023 |
-| LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 023 |
-| DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules left out by the configuration for run time, density rules not asked for on a GDS without metal fill) | signoff drc, run 023 |
-| router-region track use, Metal2 to Metal5 | at most 90% | 85.3% Metal2, 76.3% Metal3, 42.4% Metal4, 32.1% Metal5 | `flow/scripts/track_use.tcl`, run 023 |
-| flow timing against sign-off | worst 200 endpoints within 20 ps | setup at slow 199 of 200 (largest difference 51 ps), hold all 200 at slow and fast; setup at fast 20 to 22 ps apart on output ports with 3.4 ns of slack, because the flow loads both corners and the SDC helper then picks another reference clock pin (`runs/023_release_run.rst`) | `make correlation`, run 023 |
-| line and branch coverage | 90% | 98.9% lines, 98.2% branches (main testbench alone) | signoff coverage, run 023 and its release bars |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; 28 of 30 and 17 of 20 by the main testbench alone | signoff mutants, run 023; release bars on run 023's build |
-| equivalence, gate-level bench | pass | pass (rtl rests 6 of 33,931 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 023 |
-| abstract | die size, pins, keep-out open | 6 of 6 | `make check-lef`, run 023 |
-| timing models | every port within 25 ps of flat timing | 18 ps, late and early models at slow, typical and fast | `make check-liberty` in run 023 |
-| power at the workload's activity | reported | 61.80 mW at typical | signoff power, run 023 |
+| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,561 | signoff size, run 028 |
+| starting utilization | 46% | 46.2% at floorplan | `scripts/check_floorplan.py`, run 028 |
+| die area (frozen outline) | 5,793,700 to 5,799,600 um2 | 5,796,645 um2 (2,738.40 x 2,116.80 um, core 2,702.88 x 2,079.00 um) | signoff goals, run 028 |
+| setup, func and shift, every corner | no negative slack; aim +0.10 ns | met, +0.009 ns at slow (aim missed) | signoff slack, run 028 |
+| hold, func and shift, every corner | no negative slack; aim +0.05 ns | met, +0.060 ns at fast and +0.123 ns at slow | signoff slack, run 028 |
+| clock-pin slew at typical | at most 150 ps | 96 ps | signoff clocks, run 028 |
+| slew, capacitance and fanout | Liberty limits | met | signoff electrical, run 028 |
+| port registers near the mean clock arrival | within 500 ps | met (0.270 ns) | signoff clocks, run 028 |
+| detailed routing, antennas | no violation | none | signoff routing and antenna, run 028 |
+| static IR drop | at most 1% per rail, the block's share of 3% (the chip keeps 2%) | 0.216% (2.589 mV) | signoff ir, run 028 |
+| LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 028 |
+| DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules left out by the configuration for run time, density rules not asked for on a GDS without metal fill) | signoff drc, run 028 |
+| router-region track use, Metal2 to Metal5 | at most 90% | 84.8% Metal2, 75.9% Metal3, 41.9% Metal4, 32.2% Metal5 | `flow/scripts/track_use.tcl`, run 028 |
+| flow timing against sign-off | worst 200 endpoints within 20 ps | all 200 of each check and corner, largest difference 7 ps | `make correlation`, run 028 |
+| line and branch coverage | 90% | 98.6% lines, 97.9% branches (main testbench alone) | signoff coverage, run 028 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; 27 of 30 and 18 of 20 by the main testbench alone | signoff mutants, run 028 |
+| equivalence, gate-level bench | pass | pass (rtl rests 6 of 34,102 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 028 |
+| abstract | die size, pins, keep-out open | 6 of 6 | `make check-lef`, run 028 |
+| timing models | every port within 25 ps of flat timing | 22 ps, late and early models at slow, typical and fast | `make check-liberty` in run 028 |
+| power at the workload's activity | reported | 61.48 mW at typical | signoff power, run 028 |
 | ring protocol models | no error, under 5 minutes | both pass (164 s, 174 s) | `make model`, commit `cacd36e` |
 
 ## Hand-off
@@ -107,22 +108,26 @@ passed (run 023). Run records are in `runs/`.
 
 Open:
 
-- the reset repairs are laid out but not yet signed off. Commits dcd2e9c
-  and f1575c8 give csr's ready synchronizer no reset, let the ring test
-  copies follow CONTROL.RING_TEST in reset, make every input of a register
-  read across the clock domains change only on an edge, and complete a core
+- the reset repairs are signed off but not released. Commits dcd2e9c and
+  f1575c8 give csr's ready synchronizer no reset, let the ring test copies
+  follow CONTROL.RING_TEST in reset, make every input of a register read
+  across the clock domains change only on an edge, and complete a core
   access two cfg_clk cycles after its response (DR-19 to DR-21). `8f262b9`
   takes every AXI4-Lite access one cycle after its handshake, so that an
   access cut by `cfg_rst_n` changes nothing (DR-28). Run 026 failed the
-  `electrical` and `rtl` checks (`runs/026_reset_repair.rst`). Run 027, at
-  `8f262b9`, met fanout and the IR-drop share (0.199% of 1%) and failed
-  setup by 0.125 ns after the ECO rounds' hold buffers, with `rtl` still
-  open on registers that synthesis had merged (`runs/027_cut_access.rst`).
-  `0b3d555` keeps every register as a flop of its own, and the `rtl` check
-  on its synthesized netlist passed every point. Run 028 lays out
-  `9d560e2` (third ECO round, routing limit -1.1 ns). Release 1.0 and the
-  figures of this file predate the repairs, so release 1.0 carries the three
-  reset defects DR-19 to DR-21 (DR-28 came in with dcd2e9c);
+  `electrical` and `rtl` checks and run 027 failed setup by 0.125 ns
+  (`runs/026_reset_repair.rst`, `runs/027_cut_access.rst`). Run 028 gave
+  SIGNOFF PASS with 29 checks, every own check passed and `signoff/pending`
+  empty, after `0b3d555` (every register a flop of its own, so that `rtl`
+  pairs them all), `fe073e2` and `9d560e2` (a third ECO round that buffers
+  slow data pins at failing setup endpoints) and `4d5a838` (detailed routing
+  from -1.1 ns at global route). Its `make signoff` began at `0b3d555` and
+  was continued in the same build at each of the later commits, so it is
+  not the single run from a clean checkout that a release needs, and no
+  release is named for it. That run, `make signoff` from a fresh clone of
+  `9d560e2` or later in an empty `build/`, is the open step (about three
+  hours). Until then release 1.0 is the last release, and it carries the
+  three reset defects DR-19 to DR-21 (DR-28 came in with dcd2e9c);
 - the flow after the release is signed off by run 025, not released.
   Commit `72466f7` orders each scan chain along the clock branch of the
   flop before it (55% to 25% of consecutive flops on different clock nets)
@@ -146,7 +151,7 @@ Open:
   for on a GDS without metal fill, and the SRAMs are black boxes;
 - `LANES = 2` is not implemented and stops elaboration (one lane was chosen at
   the first synthesis);
-- mutant survivors 13, 94 and 96 of the current draw, with reasons in
+- mutant survivors 13 and 94 of the current draw (run 028), with reasons in
   `doc/verification.rst`;
 - the detailed router misreads the stored wires of nets to SRAM pins and
   ports once a routed database is read again (DRT-1010), so the ECO stage
