@@ -214,10 +214,10 @@ content of its inputs changes.
 
 ## CI time
 
-`.ci/run` in a fresh clone of `348fa64` with an empty `build/` (the reset
-repair's checks included: nine directed cases, `make cross-reset`, three
-extra benches) passed on the developers' machine in 12 min 50 s (09:59:50 to 10:12:40),
-while no other run shared it after its first minutes.
+`.ci/run` in a fresh clone of `3d20d71` with an empty `build/` and an empty
+`HOME` (eleven directed cases, `make cross-reset`, three extra benches)
+passed on the developers' machine in 628 s (10 min 28 s), while the release
+bars of run 028 shared the machine.
 
 CI passed in 887 s (14.8 minutes) at commit `2edfa4f`, with
 `.ci/run` starting the steps side by side (`make -j 6 ci`), against an aim of
