@@ -157,5 +157,9 @@ Hold buffers of the final database (``make hold-report``):
    sram bank 3 inputs                      0        0        7        0        0        7
    total                                                                             1646
 
+The release bars, ``signoff run signoff/lohr_ddp.toml --release`` on the
+same build at ``9d560e2``, gave SIGNOFF PASS with 30 checks (``record`` 18
+of 18 against ``runs/signoff.csv``).
+
 Not checked here: the kit's extra DRC rule sets and the density rules, and
 the SRAMs' insides, as in every run.

@@ -124,7 +124,8 @@ Open:
   from -1.1 ns at global route). Its `make signoff` began at `0b3d555` and
   was continued in the same build at each of the later commits, so it is
   not the single run from a clean checkout that a release needs, and no
-  release is named for it. That run, `make signoff` from a fresh clone of
+  release is named for it, although the release bars (`signoff run
+  --release`) also passed on its build with 30 checks. That run, `make signoff` from a fresh clone of
   `9d560e2` or later in an empty `build/`, is the open step (about three
   hours). Until then release 1.0 is the last release, and it carries the
   three reset defects DR-19 to DR-21 (DR-28 came in with dcd2e9c);
