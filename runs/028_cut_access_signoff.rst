@@ -24,7 +24,12 @@ During the own checks the sub-make of ``make hold-report`` saw that
 and second rounds again on ``9d560e2``. Both gave the same reports (second
 round: setup -0.117 ns, 12 cells changed) and the same database, so the key
 of the third round was unchanged and it, finishing and the GDS were kept.
-That repeat shows the first two rounds of ``9d560e2``; the stages before
+A ``make final-picture`` started in the same build at 22:03 began the first
+round as well, beside it, and was stopped at 22:18 before it wrote a
+database; it had extracted the same routed database again and written over
+the round's log, so ``logs/eco.log`` of the build is not a clean record of
+that round (its figures above are from before). That repeat shows the first
+two rounds of ``9d560e2``; the stages before
 them have the same inputs by content at ``9d560e2`` and were not run again.
 
 .. list-table:: Stages
