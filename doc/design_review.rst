@@ -272,7 +272,8 @@ working a cut transfer through the RTL.
      - serious
      - fixed. The ready synchronizer has no reset.
      - ``cfg_reset_first_access`` fails on 7b8d0cd and passes from dcd2e9c;
-       signed off in run 028
+       laid out and checked in run 028, not signed off (that run was continued
+       across commits)
    * - DR-20
      - A core reset during the ring test with a header held at the echo
        input through the release. The header taken at core_clk edge 4 is
@@ -283,7 +284,8 @@ working a cut transfer through the RTL.
      - fixed. The copies have no reset and follow CONTROL.RING_TEST in reset
        too.
      - ``ring_test_core_reset`` fails on 7b8d0cd and passes from dcd2e9c;
-       signed off in run 028
+       laid out and checked in run 028, not signed off (that run was continued
+       across commits)
    * - DR-21
      - A core reset that falls just before a core_clk edge during a RING_READ.
        The port 1 valid flag clears between edges and reaches
@@ -365,4 +367,6 @@ working a cut transfer through the RTL.
      - fixed. csr records the handshake in a flag without reset and commits
        the access one edge later from copies of the word, data and strobes.
      - ``cfg_reset_cut_control_write`` and ``cfg_reset_cut_ring_write`` fail
-       on 1477567 and pass from 8f262b9; signed off in run 028
+       on 1477567 and pass from 8f262b9;
+       laid out and checked in run 028, not signed off (that run was continued
+       across commits)

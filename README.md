@@ -108,27 +108,18 @@ passed (run 023). Run records are in `runs/`.
 
 Open:
 
-- the reset repairs are signed off but not released. Commits dcd2e9c and
-  f1575c8 give csr's ready synchronizer no reset, let the ring test copies
-  follow CONTROL.RING_TEST in reset, make every input of a register read
-  across the clock domains change only on an edge, and complete a core
-  access two cfg_clk cycles after its response (DR-19 to DR-21). `8f262b9`
-  takes every AXI4-Lite access one cycle after its handshake, so that an
-  access cut by `cfg_rst_n` changes nothing (DR-28). Run 026 failed the
-  `electrical` and `rtl` checks and run 027 failed setup by 0.125 ns
-  (`runs/026_reset_repair.rst`, `runs/027_cut_access.rst`). Run 028 gave
-  SIGNOFF PASS with 29 checks, every own check passed and `signoff/pending`
-  empty, after `0b3d555` (every register a flop of its own, so that `rtl`
-  pairs them all), `fe073e2` and `9d560e2` (a third ECO round that buffers
-  slow data pins at failing setup endpoints) and `4d5a838` (detailed routing
-  from -1.1 ns at global route). Its `make signoff` began at `0b3d555` and
-  was continued in the same build at each of the later commits, so it is
-  not the single run from a clean checkout that a release needs, and no
-  release is named for it, although the release bars (`signoff run
-  --release`) also passed on its build with 30 checks. That run, `make signoff` from a fresh clone of
-  `9d560e2` or later in an empty `build/`, is the open step (about three
-  hours). Until then release 1.0 is the last release, and it carries the
-  three reset defects DR-19 to DR-21 (DR-28 came in with dcd2e9c);
+- the reset repairs are laid out in run 028 and not signed off. Commits
+  dcd2e9c and f1575c8 give csr's ready synchronizer no reset, let the ring
+  test copies follow CONTROL.RING_TEST in reset, make every input of a
+  register read across the clock domains change only on an edge, and
+  complete a core access two cfg_clk cycles after its response (DR-19 to
+  DR-21); `8f262b9` takes every AXI4-Lite access one cycle after its
+  handshake, so that an access cut by `cfg_rst_n` changes nothing (DR-28).
+  Run 028 passed every own check and gave SIGNOFF PASS, but its `make
+  signoff` was continued across commits in one build, so it is not the
+  single run from a clean checkout that sign-off and a release need
+  (`runs/028_cut_access_signoff.rst`). Release 1.0 is the last release and
+  carries DR-19 to DR-21;
 - the flow after the release is signed off by run 025, not released.
   Commit `72466f7` orders each scan chain along the clock branch of the
   flop before it (55% to 25% of consecutive flops on different clock nets)
