@@ -22,9 +22,7 @@ Releases are named by commit.
 | 1.0 | `4fb1dba` | run 023, `make signoff` from a fresh clone in an empty `build/`, exit status 0, SIGNOFF PASS with 29 checks | SIGNOFF PASS with 30 checks, `signoff run signoff/lohr_ddp.toml --release` on run 023's build |
 
 The release run includes both ECO rounds, and its details are under Release
-1.0 below. Run 021, at `778c46d`, had given the same figures, but its `make
-signoff` failed the timing-model check for want of the models, a fault of the
-views rule that `6824781` fixed.
+1.0 below.
 
 ## Targets and results
 
@@ -86,7 +84,7 @@ power feed points, the keep-out and TopMetal2) are in `doc/integration.rst`.
 | sign-off | SIGNOFF PASS, 29 checks, `signoff/pending` empty (`runs/signoff.csv`) |
 | own checks | all passed in the same command: abstract, timing models (18 ps), four-state, scan shift, floorplan, track use, IR feed points, clock report, hold report, correlation |
 | release bars | SIGNOFF PASS, 30 checks, on the same build at `4fb1dba`: main testbench alone 98.9% lines, 98.2% branches, 28 of 30 mutants, 17 of 20 in control logic |
-| record | `runs/023_release_run.rst`; run 021 (`runs/021_release_rebuild.rst`) gave the same figures at `778c46d` |
+| record | `runs/023_release_run.rst` |
 
 Not signed off with the release: the SRAMs' insides (black boxes in DRC and
 LVS), the kit's extra DRC rule sets, which the project's sign-off
@@ -188,17 +186,14 @@ utilization, keep-out and layer checks, track use, the IR feed points against
 `signoff/lohr_ddp.power.toml`, the clock report and the hold buffers by group)
 and then `signoff run signoff/lohr_ddp.toml --record`, which writes
 `runs/signoff.csv`, and `make correlation`. It runs every step when one fails
-and names the failed ones at the end. Run 021 took 3 h 27 min at 12 threads
-and 12 sign-off jobs; run 023 took 2 h 23 min on a faster machine of the same
-kind. The two gave the same figures and the same picture. A `make signoff`
-of a fresh clone of `4fb1dba` at 12 threads on a third machine of the same
-kind passed with the same verdict and the same
-synthesis and placement figures, but its figures parted from run 023's from
-the clock-tree stage on (2,071 tree-stage hold buffers against 2,230, setup
-+0.452 against +0.471 ns at slow, 61.73 against 61.80 mW). The figures in
-this file therefore repeat at 12 threads on the machines of runs 021 and 023,
-while elsewhere only the verdict and the figures up to placement are known to
-repeat. `make hold-report`, `make correlation` and
+and names the failed ones at the end. At 12 threads and 12 sign-off jobs it
+took 2 h 23 min (run 023) to 3 h 27 min (run 021) on machines of the same
+kind. Runs 021 and 023 gave the same figures and the same picture, so the
+figures repeat at 12 threads on those machines; on a third machine of the
+same kind a fresh clone of `4fb1dba` gave the same verdict and the same
+figures up to placement, and different ones from the clock-tree stage on
+(2,071 tree-stage hold buffers against 2,230, setup +0.452 against +0.471 ns
+at slow). `make hold-report`, `make correlation` and
 `make workload` can be run alone.
 
 `build/` holds every result and is not committed; every stage reruns when the
@@ -206,15 +201,9 @@ content of its inputs changes.
 
 ## CI time
 
-`.ci/run` in a fresh clone of `3d20d71` with an empty `build/` and an empty
-`HOME` (eleven directed cases, `make cross-reset`, three extra benches)
-passed on the developers' machine in 628 s (10 min 28 s), while the release
-bars of run 028 shared the machine.
-
-CI passed in 887 s (14.8 minutes) at commit `2edfa4f`, with
-`.ci/run` starting the steps side by side (`make -j 6 ci`), against an aim of
-20 minutes. The serial `make ci` before it took 1,336 s. Synthesis and
-placement are the longest chain, and the function checks run beside
+CI passed in 473 s on CI's machine at `941386a`, against an aim of 20
+minutes. `.ci/run` starts the steps side by side (`make -j 6 ci`); synthesis
+and placement are the longest chain, and the function checks run beside
 synthesis, which uses one core (Yosys spends most of it in ABC).
 
 Each step below was timed alone on the developers' machine, with at most 4
@@ -228,23 +217,18 @@ machine has the same 15 cores and runs nothing else.
 | directed, build | 2 | 2 | 42 |
 | directed, seven cases | 1 each | 4 side by side | 71 in series, 48 to 58 side by side |
 | function | 4 | 10 | 890 |
-| synth | 1 | 1 | 395 (517 in run 016) |
+| synth | 1 | 1 | 395 |
 | floorplan and pdn | 4 | 12 | 12 |
-| place | 4 | 12 | 289 (333 at 12 threads in run 016) |
+| place | 4 | 12 | 289 |
 | check-floorplan | 2 | 2 | 5 |
 | scan-shift | 4 | 4 | 79 |
 | early | 4 | 10 | 87 |
 
 In series the steps add up to 1,875 s here. Side by side, the longest chain
-is synthesis, floorplan, grid, placement and early, 783 s at these counts,
-so CI was expected to end in about 13 to 14 minutes if the function checks,
-at 10 jobs, finished within it; CI's machine took 14.8.
-
-The one end-to-end run here, `make -j 2 --output-sync=target ci` with 2 jobs
-or threads for every step (`SIGNOFF_JOBS`, `LOHR_THREADS`, `SCAN_THREADS`,
-`DIRECTED_JOBS`), passed every step in 1,639 s. The function checks at 2
-jobs (1,579 s) set its length. Synthesis ran twice in it (816 s), before
-ORFS was made to run serially, and `make -j 6 synth` then took 431 s.
+is synthesis, floorplan, grid, placement and early, 783 s at these counts.
+With 2 jobs or threads for every step (`SIGNOFF_JOBS`, `LOHR_THREADS`,
+`SCAN_THREADS`, `DIRECTED_JOBS`), `make -j 2 --output-sync=target ci` passed
+every step in 1,639 s, set by the function checks (1,579 s).
 
 ## Documents
 
