@@ -270,13 +270,10 @@ fault in its bit 22 can only show in a window that spans the first rise of
 that bit. The third window of ``long_gap`` is such a window, and the run
 fails if its beats do not span cycle 2^22.
 
-Both runs pass in ``make function SIGNOFF_JOBS=2``. In the mutant build
-``short_gap`` took 30 to 34 s of processor time and ``long_gap`` 48 s. The
-earlier ``long_gap``, which ended after the second window, took 32 s when
-built by hand on the same mutated RTL and run beside the new one (47 s), so
-the third window adds about 15 s to each run of ``long_gap``. In a plain
-Verilator build of the RTL, ``long_gap`` takes 28 s against 18 s before. The main
-testbench's twelve runs took 17 s together (``rtl_simulation_s``).
+In the mutant build ``short_gap`` takes 30 to 34 s of processor time and
+``long_gap`` 48 s; in a plain Verilator build of the RTL, ``long_gap`` takes
+28 s. The main testbench's twelve runs take about 17 s together
+(``rtl_simulation_s``).
 
 To see the checks fail, ``gap_expired`` was held at zero in a scratch copy of
 ``rtl/ring_ctrl.sv`` that was not committed, so that the header gap never
@@ -352,60 +349,47 @@ shared edge at once, where the crossing's hold timing makes silicon see the
 old value until the next cfg_clk edge. Only the second pass shows csr the
 values from before a shared edge. The run takes 0.3 s.
 
-Mutant survivors
-----------------
+Mutants and coverage
+--------------------
 
-The sign-off mutant draw of commit d5393b1 caught 29 of 30 mutants over all
-modules and 16 of 20 in control logic. The slot sweep of the ``registers``
-run then caught one more, so ``signoff run --only mutants`` with the bench as
-it was then caught 29 of 30 and 17 of 20. The header gap counter of DR-12
-moved the draw in ``ring_ctrl``, and ``make function`` on that RTL caught 28
-of 30 and 17 of 20, because no run had a gap long enough for the mutant that
-inverts ``!header_valid && !resync_pending`` in ``gap_expired``. That mutant
-stops the gap flag from rising at the header gap and raises it instead just
-after a header decided one cycle short of the gap. With the gap bench,
-``make function SIGNOFF_JOBS=2`` caught 29 of 30 and 17 of 20, and four
-mutants survived.
+The mutant check of sign-off draws 30 mutants over all modules and 20 in
+control logic from the RTL, runs the benches on each and proves the rest
+equivalent where it can. In the sign-off of run 028, with the three extra
+benches, it caught 29 of 30 (two more proved equivalent) and 18 of 20 in
+control logic; the main testbench alone caught 27 of 30 and 18 of 20 and
+covered 98.6% of lines and 97.9% of branches (``signoff run --release`` on
+that build). The survivors of all benches are 13 (``echo_demux``
+``header_valid`` never reset), 94 (the counter index compare of
+``csr_core``) and 96 (``xform_seq`` ``read0_valid`` never reset). The main
+testbench alone also misses 3 (the ``gap_expired`` compare inverted), which
+``gap_tb +test=short_gap`` catches, and 6 (``csr_core`` back to IDLE instead
+of RESPOND after a ring access), which the second pass of ``ring_access_tb``
+catches.
 
-The window across core cycle 2^22 in ``long_gap`` and ``csr_core_tb`` were
-then added for two of those survivors. ``make function SIGNOFF_JOBS=2`` with
-both gave these figures (``build/signoff/function/report.json``). Its draw
-holds the mutants of the four earlier survivors, as numbers 13, 96, 98 and
-109.
+Mutant 6 leaves ``response_valid`` high while idle, so that ``csr`` can take
+a stale response for the next ring read. The main testbench misses it
+because its cfg_clk edge comes 0.3 ns after core_clk's (see the ring access
+bench above). A copy of ``rtl/`` with that fault planted by hand failed the
+second pass of ``ring_access_tb`` at its first RING_READ, as did the mutant
+check's own build with the mutant selected, while the main testbench passed
+on the copy.
 
-.. list-table::
-   :header-rows: 1
+No sign-off bench cuts an AXI4-Lite access with ``cfg_rst_n``: the two
+cut-access cases are directed cases of ``make directed``. So a mutant that
+drops the handshake flag from the commit of ``csr`` would survive the
+mutant check if drawn, and the two ``!handshake`` branches of ``csr`` (lines
+228 and 238) are the two branches of that module that no sign-off bench
+reaches.
 
-   * - figure
-     - all benches
-     - main testbench alone
-   * - lines covered
-     - 98.9% (1,032 of 1,044)
-     - 98.9%
-   * - branches covered
-     - 96.4% (434 of 450)
-     - 96.4%
-   * - mutants caught, all modules
-     - 29 of 30 (one more proved equivalent)
-     - 28 of 30
-   * - mutants caught, control logic
-     - 18 of 20
-     - 17 of 20
+The uncovered branches of the main testbench in that run
+(``coverage/uncovered.txt``) are those two, the default arms of the case
+statements in ``csr``, ``csr_core`` and ``twiddle_rom``, the test_mode arm
+of both outputs of ``reset_sync``, and three in ``ring_ctrl`` (lines 126,
+207 and 307: the resident-run limit, the wrap of the window queue's read
+pointer and the move of a stale frontier).
 
-Mutant 109 (bit 22 of ``cycle + 32'd1`` stuck at 1) is now caught by
-``long_gap``, where WINDOW_CYCLES and WINDOW_CYCLES_MAX read 4,202,643 after
-the third window, whose beats took 8,190 cycles. The ``gap_expired`` mutant
-is caught by ``short_gap``, which now runs first because it is the shorter
-run. Mutant 96 still survives, because the mutant check builds every bench on
-the RTL with only the top replaced by the flattened top that holds the
-mutants. ``csr_core_tb`` instantiates ``csr_core`` from ``rtl/csr_core.sv``,
-which carries no mutant, and its run from that check's build passes with
-mutant 96 selected. The coverage is unchanged, because the main testbench
-already reaches every line and branch of ``csr_core`` but the default state.
-The run took 27.5 minutes, of which the mutant check took 1,650 s.
-
-Each new check was also run by hand on a scratch copy of ``rtl/`` with one
-fault planted, built with Verilator, and on ``rtl/`` itself.
+Each check below was seen to fail on a scratch copy of ``rtl/`` with one
+fault planted by hand, built with Verilator, and passes on ``rtl/``.
 
 .. list-table::
    :header-rows: 1
@@ -425,34 +409,8 @@ fault planted, built with Verilator, and on ``rtl/`` itself.
        third window.
      - passes
 
-The reset repair (dcd2e9c, f1575c8) moved the draw in ``csr`` and
-``csr_core``. ``make function`` at 5e5243b, with the ring access bench,
-caught 29 of 30 mutants over all modules and 18 of 20 in control logic, and
-the main testbench alone 27 of 30 and 17 of 20; lines 99.1% and branches
-98.5% by the main testbench alone. Mutant 6 of that draw (``csr_core`` back
-to IDLE instead of RESPOND after a ring access) survived the benches at
-f1575c8. It leaves ``response_valid`` high while idle, so ``csr`` can take a
-stale response for the next ring read. The main testbench misses it because
-of the 0.3 ns cfg_clk edge described above, and the second pass of
-``ring_access_tb`` catches it. A copy of ``rtl/`` with the fault planted by
-hand failed that pass at its first RING_READ, as did the mutant check's own
-build with the mutant selected, while the main testbench passed on the copy.
-The survivors of that draw are 13 (``header_valid`` never reset), 94 (the
-counter index compare, caught only by ``csr_core_tb``) and 96
-(``read0_valid`` never reset), described below.
-
-The commit state of ``csr`` (8f262b9) and the registers kept as flops of
-their own (0b3d555) moved the draw again. ``make function`` at 0b3d555 and
-the sign-off of run 028 both caught 29 of 30 mutants and 18 of 20 in control
-logic, the main testbench alone 27 of 30 and 18 of 20, with lines 98.6% and
-branches 97.9% by the main testbench alone. The survivors are 13 and 94.
-The two cut-access cases of ``make directed`` are not sign-off benches, and
-no sign-off bench cuts an access with a reset, so a mutant that drops the
-handshake flag from csr's commit would survive the mutant check if drawn.
-
-The survivors are listed below with what was found about each, beside the
-two mutants that the slot sweep and the third window of ``long_gap`` now
-catch.
+The survivors and the mutants that only long runs catch are listed below
+with what was found about each.
 
 .. list-table::
    :header-rows: 1
@@ -460,20 +418,30 @@ catch.
    * - mutant
      - effect
      - finding
-   * - ``echo_demux`` ``header_valid`` never reset
+   * - 13, ``echo_demux`` ``header_valid`` never reset
      - the register starts at an unknown value
      - it is loaded from ``header_beat`` at every edge, and tready is low in
        reset, so it holds 0 before the reset synchronizer releases
-   * - ``xform_seq`` ``read0_valid`` never reset
+   * - 96, ``xform_seq`` ``read0_valid`` never reset
      - the same
      - it is loaded at every edge while the sequencer is held in reset, and the
        read data of that cycle is not used
-   * - ``ring_ctrl`` write-done slot compare inverted for one slot
+   * - 94, ``csr_core`` counter index compare stuck at 1
+     - indices above 9 would read as counters
+     - ``csr`` never sends such an index, so the logic is redundant at the
+       ports. Reads of 0x0A8 to 0x0BC are checked to give SLVERR.
+       ``csr_core_tb`` reads indices 0x2A to 0x2F at the port of
+       ``csr_core`` and catches the fault planted by hand, but the mutant
+       check cannot plant it in that testbench, because it replaces only the
+       top of each bench with the flattened top that holds the mutants, and
+       ``csr_core_tb`` instantiates ``csr_core`` from ``rtl/csr_core.sv``.
+       No bench that it runs can catch this mutant.
+   * - 92, ``ring_ctrl`` write-done slot compare inverted for one slot
      - that slot completes on another echo's last write instead of its own
      - the window then opens one echo later with the same data. The case
        runs reach it in few slots (eleven in the ``drops`` sweep, one in
        ``drain`` and fifteen idle windows in ``workload``), so the
-       ``registers`` run now adds a slot sweep (``+slot_sweep``) of three
+       ``registers`` run adds a slot sweep (``+slot_sweep``) of three
        rounds, each from a core reset. A round skips 0, 33 or 66 slots with
        header-only echoes, fills the next 63 and sends 33 more echoes that
        each open a window. The stream waits 64 cycles before each of these
@@ -481,85 +449,67 @@ catch.
        window-open rule gives, and every counter is checked at the end of the
        round. Every slot closes one checked window. A copy with the fault
        planted in each of the 96 slots in turn failed the sweep at the first
-       read after that slot's echo, and the sign-off draw now catches this
-       mutant in that run. The other eleven runs still pass with the fault
-       in slot 37. The sweep adds about 48,000 cycles (1 s).
-   * - ``csr_core`` counter index compare stuck at 1
-     - indices above 9 would read as counters
-     - ``csr`` never sends such an index, so the logic is redundant at the
-       ports. Reads of 0x0A8 to 0x0BC are checked to give SLVERR.
-       ``csr_core_tb`` reads indices 0x2A to 0x2F at the port of
-       ``csr_core`` and catches the fault planted by hand, but the mutant
-       check cannot plant it in that testbench, so no bench that it runs can
-       catch this mutant.
-   * - ``csr_core`` bit 22 of the cycle counter stuck at 1
+       read after that slot's echo, and the mutant check catches this mutant
+       in that run. The other eleven runs pass with the fault in slot 37.
+       The sweep adds about 48,000 cycles (1 s).
+   * - 3, ``gap_expired`` compare inverted
+     - the gap flag does not rise at the header gap, and rises instead just
+       after a header decided one cycle short of it
+     - caught by ``gap_tb +test=short_gap``. It needs a run of 2.8 million
+       core cycles, and the main testbench's twelve runs stay below 210,000
+       cycles and must stay under 40 s together.
+   * - bit 22 of the cycle counter of ``csr_core`` stuck at 1 (not in the
+       current draw)
      - window times are differences of two counter values
-     - caught by ``gap_tb +test=long_gap``. Only a window that spans core
-       cycle 2^22 after a core reset shows the fault, with a reading 2^22
-       too long, and the runs of the main testbench stay below 210,000
-       cycles. An earlier trial idled 4,180,300 cycles before the
-       ``workload`` stream and took 48 s. ``long_gap`` already idles
-       through a header gap, so it needs only about 1.34 million cycles more
-       to reach cycle 2^22, and its third window spans it.
+     - caught by ``gap_tb +test=long_gap`` when drawn. Only a window that
+       spans core cycle 2^22 after a core reset shows the fault, with a
+       reading 2^22 too long. ``long_gap`` idles through a header gap, so
+       it needs only about 1.34 million cycles more to reach cycle 2^22, and
+       its third window spans it.
 
 Release bars
 ------------
 
 ``signoff run signoff/lohr_ddp.toml --release`` counts only the main
-testbench toward coverage and mutants, and leaves out the two extra benches.
-On run 023's signed-off build, the release run of release 1.0 at commit
-4fb1dba, it ended in SIGNOFF PASS with 30 checks: 98.9% of lines, 98.2% of
-branches, 28 of 30 mutants and 17 of 20 in control logic. Run 021's build
-at commit 6824781 gave the same figures. The survivors were 3, 13, 96, 98 and 109, which the
-section above explains. The figures below come from an earlier run of the
-same command.
-A release cannot be narrowed with ``--only``, so the whole command was run
-with ``-j 4`` in a build folder that held no layout. Every check that reads
-the synthesized or final netlist failed there for want of its file, and the
-function checks gave the figures below. The draw of mutants is the same as
-in ``make function``.
+testbench toward coverage and mutants, and leaves out the extra benches.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release bar
-     - main testbench, commit bfc8c64
-     - with the register checks below
+     - release 1.0, run 023 at 4fb1dba
+     - run 028 at 9d560e2
+   * - verdict
+     -
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
    * - lines covered
      - 90%
-     - 98.9% (1,032 of 1,044)
-     - 98.9% (1,032 of 1,044)
+     - 98.9%
+     - 98.6%
    * - branches covered
      - 90%
-     - 96.4% (434 of 450)
-     - 98.2% (442 of 450)
+     - 98.2%
+     - 97.9%
    * - mutants caught, all modules
      - 26 of 30
      - 28 of 30
-     - 28 of 30
+     - 27 of 30
    * - mutants caught, control logic
      - 14 of 20
      - 17 of 20
-     - 17 of 20
+     - 18 of 20
 
-The ``registers`` run now also checks the byte enables of RING_ADDR,
-RING_WDATA_LO and RING_WDATA_HI, reads and writes at twelve addresses off a
-word boundary, each next to a different kind of register (SLVERR, read data
-zero, no register changed), and responses that the master holds for three
-cycles with bready or rready low. A held response must keep its valid, data
-and response code until it is taken. These checks closed the eight branches
-of ``csr`` that no run reached before. A scratch copy of ``rtl/csr.sv`` with
+The survivors of release 1.0's draw were 3, 13, 96, 98 and 109; the draw
+changes with the RTL.
+
+The ``registers`` run checks the byte enables of RING_ADDR, RING_WDATA_LO
+and RING_WDATA_HI, reads and writes at twelve addresses off a word boundary,
+each next to a different kind of register (SLVERR, read data zero, no
+register changed), and responses that the master holds for three cycles
+with bready or rready low. A held response must keep its valid, data and
+response code until it is taken. A scratch copy of ``rtl/csr.sv`` with
 three faults planted (bready ignored in WRITE_RESPONSE, the read address
-decoded without its two low bits, and byte 1 of RING_ADDR written without its
-strobe) failed the run on each of them.
-
-Without the extra benches, mutants 3 (``gap_expired`` compare inverted) and
-109 (bit 22 of the cycle counter stuck at 1) survive besides 13, 96 and 98.
-Each needs a run of 2.8 to 4.2 million core cycles, 18 to 28 s alone and up
-to 48 s in the mutant build, and the main testbench's twelve runs must stay
-under 40 s together (19 s in this run). The other eight uncovered branches
-are the default arms of three case statements, the test_mode arm of both
-outputs of ``reset_sync``, and three in ``ring_ctrl`` (lines 126, 207 and
-307: the resident-run limit, the wrap of the window queue's read pointer and
-the move of a stale frontier).
+decoded without its two low bits, and byte 1 of RING_ADDR written without
+its strobe) failed the run on each of them.

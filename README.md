@@ -141,7 +141,7 @@ Open:
   for on a GDS without metal fill, and the SRAMs are black boxes;
 - `LANES = 2` is not implemented and stops elaboration (one lane was chosen at
   the first synthesis);
-- mutant survivors 13 and 94 of the current draw (run 028), with reasons in
+- mutant survivors 13, 94 and 96 of the current draw (run 028), with reasons in
   `doc/verification.rst`;
 - the detailed router misreads the stored wires of nets to SRAM pins and
   ports once a routed database is read again (DRT-1010), so the ECO stage
