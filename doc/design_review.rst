@@ -217,8 +217,9 @@ Three held there. DR-12 and DR-13 are fixed in ``ring_ctrl`` and DR-14 in
        input groups took 778 buffers.
      - moderate
      - fixed for the SRAM inputs in release 1.0, and for scan data and
-       banks 3 and 4 in the flow after it, signed off by run 025 and not
-       released. The
+       banks 3 and 4 in release 1.1 (of 1,646 hold buffers, 465 on scan data and
+       12 at SRAM inputs,
+       banks 0.84 to 1.07 ns of SRAM lead at slow, run 029). The
        tree stage propagates the clocks before it estimates, and each SRAM
        takes its clock from the point of its branch that gives the lead,
        derived in the specification (0.85 ns at slow). Scan data needed its
@@ -272,8 +273,7 @@ working a cut transfer through the RTL.
      - serious
      - fixed. The ready synchronizer has no reset.
      - ``cfg_reset_first_access`` fails on 7b8d0cd and passes from dcd2e9c;
-       laid out and checked in run 028, not signed off (that run was continued
-       across commits)
+       signed off in run 029 (release 1.1)
    * - DR-20
      - A core reset during the ring test with a header held at the echo
        input through the release. The header taken at core_clk edge 4 is
@@ -284,8 +284,7 @@ working a cut transfer through the RTL.
      - fixed. The copies have no reset and follow CONTROL.RING_TEST in reset
        too.
      - ``ring_test_core_reset`` fails on 7b8d0cd and passes from dcd2e9c;
-       laid out and checked in run 028, not signed off (that run was continued
-       across commits)
+       signed off in run 029 (release 1.1)
    * - DR-21
      - A core reset that falls just before a core_clk edge during a RING_READ.
        The port 1 valid flag clears between edges and reaches
@@ -300,7 +299,7 @@ working a cut transfer through the RTL.
        stayed high.
      - ``make cross-reset`` on the synthesized netlist (fails on 7b8d0cd's
        netlist, and on ``tests/fixtures/cross_reset_async.v``), and passes
-       in the ``make signoff`` of runs 026 to 028. A zero-delay simulation cannot show the
+       in the ``make signoff`` of runs 026 to 029. A zero-delay simulation cannot show the
        split itself.
    * - DR-22
      - A core reset after csr took the response. The synchronous copy clears
@@ -368,5 +367,4 @@ working a cut transfer through the RTL.
        the access one edge later from copies of the word, data and strobes.
      - ``cfg_reset_cut_control_write`` and ``cfg_reset_cut_ring_write`` fail
        on 1477567 and pass from 8f262b9;
-       laid out and checked in run 028, not signed off (that run was continued
-       across commits)
+       signed off in run 029 (release 1.1)

@@ -128,9 +128,9 @@ block's static IR-drop figure is computed with the supply fed where those
 straps cross the block's TopMetal1 pins, assumed to be TopMetal2 straps of VDD
 and VSS every 100 um, each 10 um wide. The static drop of 3% per rail is the
 sum of the chip's drop down to the TopMetal2 straps and the block's drop from
-them to its cells. The block's share is 1%, five times its figure of 0.20%
-(run 023), so that the chip keeps the larger part for its longer path from
-the pads. The chip must therefore hold its own drop to the TopMetal2 straps
+them to its cells. The block's share is 1%, against its figure of 0.216%
+(2.589 mV, run 029, release 1.1), so that the chip keeps the larger part for
+its longer path from the pads. The chip must therefore hold its own drop to the TopMetal2 straps
 over the block within 2% per rail.
 
 Hand-off views
@@ -181,7 +181,9 @@ late models alone (804 problems: output hold and earliest clock-to-output 73
 to 109 ps late) and passes with the early models, worst difference 18 ps. The
 setup arcs of the resets carry no derate.
 
-The views of release 1.0 come from run 023's final database, which sign-off
+The views of release 1.1 come from run 029's final database, which sign-off
 passed. ``make check-lef`` passed on them (6 of 6), the pin table above is
-generated from their LEF, and ``make check-liberty`` passed with a worst
-difference of 18 ps.
+generated from their LEF (``scripts/gen_pin_table.py`` on run 029's LEF gives
+the committed table unchanged), and ``make check-liberty`` passed with a worst
+difference of 22 ps. Release 1.0's views came from run 023's final database
+(worst difference 18 ps).

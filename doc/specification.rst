@@ -780,18 +780,12 @@ Known limitations
    * - The ECO stage routes every net to an SRAM pin or a port again
      - The detailed router misreads their stored wires as non-orthogonal
        (DRT-1010) once a routed database is read again.
-   * - Most hold buffers sit on scan data (1,603 of 3,138 in release 1.0),
-       and many are not needed on the routed database
-     - The chains are stitched by location, so 55% of their hops cross
-       between clock branches, where the derate on the unshared clock path
-       needs delay. The tree stage repairs them on estimated arrivals. The
-       flow after the release orders the chains along clock branches (527
-       scan hold buffers in run 024, 496 in run 025, whose ``make signoff``
-       ended in SIGNOFF PASS); that flow is not released.
-   * - The SRAMs of banks 3 and 4 are clocked 0.46 to 0.48 ns ahead of their
+   * - Release 1.0 has 3,138 hold buffers, 1,603 of them on scan data, and
+       clocks the SRAMs of banks 3 and 4 only 0.46 to 0.48 ns ahead of their
        slices at slow, where the clock plan aims at 0.85 ns
-     - The tree stage sets their taps before the clock buffers left above
-       those SRAMs are legalized. Their inputs take about 170 hold buffers
-       in place of the lead. Hold is met. The flow after the release
-       legalizes first (0.958 and 0.839 ns in run 025, which ended in SIGNOFF
-       PASS); that flow is not released.
+     - Its chains were stitched by location, so 55% of their hops cross
+       between clock branches, and its tree stage set the SRAM taps before
+       the clock buffers above those SRAMs were legalized. Hold is met.
+       Release 1.1 orders the chains along clock branches and legalizes
+       first: 465 of its 1,646 hold buffers are on scan data, and every bank
+       is 0.84 to 1.07 ns ahead at slow (run 029).

@@ -354,11 +354,11 @@ Mutants and coverage
 
 The mutant check of sign-off draws 30 mutants over all modules and 20 in
 control logic from the RTL, runs the benches on each and proves the rest
-equivalent where it can. In the sign-off of run 028, with the three extra
-benches, it caught 29 of 30 (two more proved equivalent) and 18 of 20 in
+equivalent where it can. In the sign-off of run 029 (release 1.1), with the
+three extra benches, it caught 29 of 30 (two more proved equivalent) and 18 of 20 in
 control logic; the main testbench alone caught 27 of 30 and 18 of 20 and
 covered 98.6% of lines and 97.9% of branches (``signoff run --release`` on
-that build). The survivors of all benches are 13 (``echo_demux``
+that build; run 028 gave the same figures). The survivors of all benches are 13 (``echo_demux``
 ``header_valid`` never reset), 94 (the counter index compare of
 ``csr_core``) and 96 (``xform_seq`` ``read0_valid`` never reset). The main
 testbench alone also misses 3 (the ``gap_expired`` compare inverted), which
@@ -381,7 +381,7 @@ mutant check if drawn, and the two ``!handshake`` branches of ``csr`` (lines
 228 and 238) are the two branches of that module that no sign-off bench
 reaches.
 
-The uncovered branches of the main testbench in that run
+The uncovered branches of the main testbench in run 029
 (``coverage/uncovered.txt``) are those two, the default arms of the case
 statements in ``csr``, ``csr_core`` and ``twiddle_rom``, the test_mode arm
 of both outputs of ``reset_sync``, and three in ``ring_ctrl`` (lines 126,
@@ -479,7 +479,7 @@ testbench toward coverage and mutants, and leaves out the extra benches.
    * - figure
      - release bar
      - release 1.0, run 023 at 4fb1dba
-     - run 028 at 9d560e2
+     - release 1.1, run 029 at 6c5b8f7
    * - verdict
      -
      - SIGNOFF PASS, 30 checks

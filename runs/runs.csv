@@ -35,3 +35,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,logic_cells,no
 026_reset_repair,910e45c,signoff,0.323,,0.047,0,0,1516831,61407,same build continued from global route: SIGNOFF FAIL on rtl (782 register next states unmatched by name) and electrical (fanout 16 at a port0_clk tree buffer); every own check passed; hold buffers 1958
 027_cut_access,8f262b9,signoff,-0.125,-0.125,0.056,0,0,1528982,61484,SIGNOFF FAIL on slack (-0.125 ns at slow after the second ECO round's hold buffers) and a stale electrical pending row (fanout met); rtl open as in run 026; every own check passed; IR 0.199%; hold buffers 2289
 028_cut_access_signoff,9d560e2,signoff,0.009,0.000,0.060,0,0,1516857,61561,make signoff begun at 0b3d555 and continued at fe073e2 4d5a838 and 9d560e2 in one build: SIGNOFF PASS with 29 checks and every own check passed; groute -1.010 ns; third ECO round buffered 2 FFT stage 1 endpoints; hold buffers 1646; IR 0.216%
+029_release_run,6c5b8f7,signoff,0.009,0.000,0.060,0,0,1516857,61561,release run of release 1.1: make signoff in a fresh clone with an empty build without a stop; SIGNOFF PASS with 29 checks and every own check passed; databases from the grid to 6_final.odb equal to run 028 by MD5; release bars SIGNOFF PASS with 30 checks

@@ -12,49 +12,50 @@ It is one flat hard macro on IHP SG13G2, closed at 100 MHz on core_clk.
 ![Routed layout: Metal2 in blue, Metal3 in red, Metal4 in green, Metal5 in
 orange, TopMetal1 in grey, SRAMs as their abstracts](doc/images/routed.png)
 
-The picture is the final database of run 028, drawn by
+The picture is the final database of run 029, the release run of release
+1.1, drawn by
 `flow/scripts/final_picture.py` (the script of `make final-picture`).
 
 Releases are named by commit.
 
 | release | commit | release run | release bars |
 | --- | --- | --- | --- |
+| 1.1 | `6c5b8f7` | run 029, `make signoff` from a fresh clone in an empty `build/`, exit status 0, SIGNOFF PASS with 29 checks | SIGNOFF PASS with 30 checks, `signoff run signoff/lohr_ddp.toml --release` on run 029's build |
 | 1.0 | `4fb1dba` | run 023, `make signoff` from a fresh clone in an empty `build/`, exit status 0, SIGNOFF PASS with 29 checks | SIGNOFF PASS with 30 checks, `signoff run signoff/lohr_ddp.toml --release` on run 023's build |
 
-The release run includes both ECO rounds, and its details are under Release
-1.0 below.
+Each release run includes every ECO round of its flow (two in 1.0, three in
+1.1), and its details are under Release 1.1 and Release 1.0 below.
 
 ## Targets and results
 
-Figures are from run 028 (`make signoff` in a fresh clone with an empty
-`build/`, continued at commit `9d560e2`, `runs/028_cut_access_signoff.rst`)
-unless the last column names another run. The RTL and flow of that run are
-not yet released (see Status).
+Figures are from run 029, the release run of release 1.1 (`make signoff` in
+a fresh clone of `6c5b8f7` with an empty `build/`,
+`runs/029_release_run.rst`), unless the last column names another run.
 
 | target | requirement | result | from |
 | --- | --- | --- | --- |
-| window time | at most 9,000 cycles | 8,339 cycles | signoff bench `test=workload`, run 028 |
+| window time | at most 9,000 cycles | 8,339 cycles | signoff bench `test=workload`, run 029 |
 | dropped echoes at 9 kHz | 0 | 0 | same run |
-| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,561 | signoff size, run 028 |
-| starting utilization | 46% | 46.2% at floorplan | `scripts/check_floorplan.py`, run 028 |
-| die area (frozen outline) | 5,793,700 to 5,799,600 um2 | 5,796,645 um2 (2,738.40 x 2,116.80 um, core 2,702.88 x 2,079.00 um) | signoff goals, run 028 |
-| setup, func and shift, every corner | no negative slack; aim +0.10 ns | met, +0.009 ns at slow (aim missed) | signoff slack, run 028 |
-| hold, func and shift, every corner | no negative slack; aim +0.05 ns | met, +0.060 ns at fast and +0.123 ns at slow | signoff slack, run 028 |
-| clock-pin slew at typical | at most 150 ps | 96 ps | signoff clocks, run 028 |
-| slew, capacitance and fanout | Liberty limits | met | signoff electrical, run 028 |
-| port registers near the mean clock arrival | within 500 ps | met (0.270 ns) | signoff clocks, run 028 |
-| detailed routing, antennas | no violation | none | signoff routing and antenna, run 028 |
-| static IR drop | at most 1% per rail, the block's share of 3% (the chip keeps 2%) | 0.216% (2.589 mV) | signoff ir, run 028 |
-| LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 028 |
-| DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules left out by the configuration for run time, density rules not asked for on a GDS without metal fill) | signoff drc, run 028 |
-| router-region track use, Metal2 to Metal5 | at most 90% | 84.8% Metal2, 75.9% Metal3, 41.9% Metal4, 32.2% Metal5 | `flow/scripts/track_use.tcl`, run 028 |
-| flow timing against sign-off | worst 200 endpoints within 20 ps | all 200 of each check and corner, largest difference 7 ps | `make correlation`, run 028 |
-| line and branch coverage | 90% | 98.6% lines, 97.9% branches (main testbench alone) | signoff coverage, run 028 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; 27 of 30 and 18 of 20 by the main testbench alone | signoff mutants, run 028 |
-| equivalence, gate-level bench | pass | pass (rtl rests 6 of 34,102 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 028 |
-| abstract | die size, pins, keep-out open | 6 of 6 | `make check-lef`, run 028 |
-| timing models | every port within 25 ps of flat timing | 22 ps, late and early models at slow, typical and fast | `make check-liberty` in run 028 |
-| power at the workload's activity | reported | 61.48 mW at typical | signoff power, run 028 |
+| logic cells (one lane) | planned 31,000, limit 93,000 (1.5 x 62,000) | 61,561 | signoff size, run 029 |
+| starting utilization | 46% | 46.2% at floorplan | `scripts/check_floorplan.py`, run 029 |
+| die area (frozen outline) | 5,793,700 to 5,799,600 um2 | 5,796,645 um2 (2,738.40 x 2,116.80 um, core 2,702.88 x 2,079.00 um) | signoff goals, run 029 |
+| setup, func and shift, every corner | no negative slack; aim +0.10 ns | met, +0.009 ns at slow (aim missed) | signoff slack, run 029 |
+| hold, func and shift, every corner | no negative slack; aim +0.05 ns | met, +0.060 ns at fast and +0.123 ns at slow | signoff slack, run 029 |
+| clock-pin slew at typical | at most 150 ps | 96 ps | signoff clocks, run 029 |
+| slew, capacitance and fanout | Liberty limits | met | signoff electrical, run 029 |
+| port registers near the mean clock arrival | within 500 ps | met (0.270 ns) | signoff clocks, run 029 |
+| detailed routing, antennas | no violation | none | signoff routing and antenna, run 029 |
+| static IR drop | at most 1% per rail, the block's share of 3% (the chip keeps 2%) | 0.216% (2.589 mV) | signoff ir, run 029 |
+| LVS | no mismatch | pass (SRAMs as black boxes) | signoff lvs, run 029 |
+| DRC | no marker | no marker in the front-end, back-end and well rule sets (SRAMs as black boxes; the kit's extra rules left out by the configuration for run time, density rules not asked for on a GDS without metal fill) | signoff drc, run 029 |
+| router-region track use, Metal2 to Metal5 | at most 90% | 84.8% Metal2, 75.9% Metal3, 41.9% Metal4, 32.2% Metal5 | `flow/scripts/track_use.tcl`, run 029 |
+| flow timing against sign-off | worst 200 endpoints within 20 ps | all 200 of each check and corner, largest difference 7 ps | `make correlation`, run 029 |
+| line and branch coverage | 90% | 98.6% lines, 97.9% branches (main testbench alone) | signoff coverage, run 029 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; 27 of 30 and 18 of 20 by the main testbench alone | signoff mutants, run 029 |
+| equivalence, gate-level bench | pass | pass (rtl rests 6 of 34,102 points on 20,000 random cycles) | signoff equiv, rtl, gatesim, run 029 |
+| abstract | die size, pins, keep-out open | 6 of 6 | `make check-lef`, run 029 |
+| timing models | every port within 25 ps of flat timing | 22 ps, late and early models at slow, typical and fast | `make check-liberty` in run 029 |
+| power at the workload's activity | reported | 61.48 mW at typical | signoff power, run 029 |
 | ring protocol models | no error, under 5 minutes | both pass (164 s, 174 s) | `make model`, commit `cacd36e` |
 
 ## Hand-off
@@ -76,6 +77,17 @@ the sign-off command. Paths are under `build/`.
 The chip's integration rules (clocks and their phase window, reset widths,
 power feed points, the keep-out and TopMetal2) are in `doc/integration.rst`.
 
+## Release 1.1
+
+| item | value |
+| --- | --- |
+| release run | run 029, `make signoff` from a fresh clone of `6c5b8f7` in an empty `build/`, exit status 0, 2 h 0 min |
+| sign-off | SIGNOFF PASS, 29 checks, `signoff/pending` empty (`runs/signoff.csv`) |
+| own checks | all passed in the same command: abstract (6 of 6), timing models (22 ps), four-state, cross-domain clears, scan shift, floorplan, track use, IR feed points, clock report, hold report, correlation (7 ps) |
+| release bars | SIGNOFF PASS, 30 checks, on the same build at `6c5b8f7` (16 min 39 s): main testbench alone 98.6% lines, 97.9% branches, 27 of 30 mutants, 18 of 20 in control logic |
+| carries | the reset repairs (DR-19 to DR-21, DR-28), scan chains ordered along the clock branches and ending on ungated flops, the tree legalized before the SRAM taps are chosen, and a third ECO round for a result that still misses |
+| record | `runs/029_release_run.rst` |
+
 ## Release 1.0
 
 | item | value |
@@ -85,8 +97,9 @@ power feed points, the keep-out and TopMetal2) are in `doc/integration.rst`.
 | own checks | all passed in the same command: abstract, timing models (18 ps), four-state, scan shift, floorplan, track use, IR feed points, clock report, hold report, correlation |
 | release bars | SIGNOFF PASS, 30 checks, on the same build at `4fb1dba`: main testbench alone 98.9% lines, 98.2% branches, 28 of 30 mutants, 17 of 20 in control logic |
 | record | `runs/023_release_run.rst` |
+| known in it | the reset defects DR-19 to DR-21, fixed in 1.1; 3,138 hold buffers, 1,603 of them on scan data, and banks 3 and 4 with 0.46 to 0.48 ns of the 0.85 ns SRAM lead at slow (hold met) |
 
-Not signed off with the release: the SRAMs' insides (black boxes in DRC and
+Not signed off with either release: the SRAMs' insides (black boxes in DRC and
 LVS), the kit's extra DRC rule sets, which the project's sign-off
 configuration leaves out for run time as the command allows above 10,000
 cells, the density rules, which the configuration does not ask for on a GDS
@@ -95,53 +108,37 @@ lists these and the other known limitations.
 
 ## Status
 
-Closed: release 1.0 (run 023), the specification and interface documents, the bit-exact model and
-its cases, the Murphi models of the ring protocol, the RTL with one lane, the
-testbench with the header-gap and csr_core benches, the constraints for func
-and shift, the flow from ORFS synthesis through the project's own stages to
-GDS with timing that matches sign-off's (run 018), the hand-off views and
-their checks, the sustained-workload report (`doc/workload.rst`), and
-`make signoff` from a clean checkout to SIGNOFF PASS with every own check
-passed (run 023). Run records are in `runs/`.
+Closed: release 1.1 (run 029), the specification and interface documents,
+the bit-exact model and its cases, the Murphi models of the ring protocol, the
+RTL with one lane and its reset repairs, the testbench with the header-gap,
+csr_core and ring access benches, the constraints for func and shift, the
+flow from ORFS synthesis through the project's own stages to GDS with timing
+that matches sign-off's, the hand-off views and their checks, the
+sustained-workload report (`doc/workload.rst`), and `make signoff` from a
+clean checkout to SIGNOFF PASS with every own check passed (run 029). Run
+records are in `runs/`.
 
 Open:
 
-- the reset repairs are laid out in run 028 and not signed off. Commits
-  dcd2e9c and f1575c8 give csr's ready synchronizer no reset, let the ring
-  test copies follow CONTROL.RING_TEST in reset, make every input of a
-  register read across the clock domains change only on an edge, and
-  complete a core access two cfg_clk cycles after its response (DR-19 to
-  DR-21); `8f262b9` takes every AXI4-Lite access one cycle after its
-  handshake, so that an access cut by `cfg_rst_n` changes nothing (DR-28).
-  Run 028 passed every own check and gave SIGNOFF PASS, but its `make
-  signoff` was continued across commits in one build, so it is not the
-  single run from a clean checkout that sign-off and a release need
-  (`runs/028_cut_access_signoff.rst`). Release 1.0 is the last release and
-  carries DR-19 to DR-21;
-- the flow after the release is signed off by run 025, not released.
-  Commit `72466f7` orders each scan chain along the clock branch of the
-  flop before it (55% to 25% of consecutive flops on different clock nets)
-  and legalizes the clock tree before the SRAM taps are chosen; `a871fdf`
-  lets detailed routing start from -0.7 ns at global route; `7c6e678` ends
-  each chain on an ungated flop, after run 024 failed sign-off's port skew
-  (0.688 ns on `scan_out[1]`, whose chain ended in bank 4's slice). Run 025,
-  `make signoff` from an empty build at `7c6e678`, ended with exit status 0
-  and SIGNOFF PASS: 1,879 hold buffers (scan data 496, SRAM inputs 116),
-  every bank 0.78 to 1.03 ns of SRAM lead at slow, setup +0.343 ns and hold
-  +0.057 ns. Its setup correlation at slow is 174 ps at worst (13 of 200
-  endpoints over 20 ps), not traced (`runs/025_scan_tail_rebuild.rst`);
-- in release 1.0, 3,138 hold buffers, 1,603 of them on scan data, because
-  the chains were stitched by location, and banks 3 and 4 keep 0.46 to 0.48
-  ns of the 0.85 ns SRAM lead at slow, because the tree stage timed its taps
-  before the clock buffers above those SRAMs were legalized (run 022). Hold
-  is met; the flow after the release removes both causes (runs 024, 025);
+- setup slack at slow is +0.009 ns, which meets the requirement and misses
+  the +0.10 ns aim. Global route reads -1.010 ns on FFT stage 1's delay line
+  behind its adder, and detailed routing is allowed from -1.1 ns; the third
+  ECO round buffers the two endpoints that the first two leave short;
+- no sign-off bench cuts an AXI4-Lite access with `cfg_rst_n` (the two
+  directed cases of `make directed` do), so a mutant that drops csr's
+  handshake flag would survive the mutant check if drawn; the cut cases try
+  one phase, 10.5 ns after the edge; every bench but the second pass of the
+  ring access bench shows csr the core's values from after a shared edge;
+  `make cross-reset` checks one register deep; and a `cfg_rst_n` fall inside
+  the setup window of the handshake flag leaves undefined whether that
+  access takes effect (`doc/interface.rst`);
 - DRC ran without the kit's extra rule sets, which the project's
   configuration leaves out for run time (the command allows it above 10,000
   cells), and without the density rules, which the configuration does not ask
   for on a GDS without metal fill, and the SRAMs are black boxes;
 - `LANES = 2` is not implemented and stops elaboration (one lane was chosen at
   the first synthesis);
-- mutant survivors 13, 94 and 96 of the current draw (run 028), with reasons in
+- mutant survivors 13, 94 and 96 of the current draw (run 029), with reasons in
   `doc/verification.rst`;
 - the detailed router misreads the stored wires of nets to SRAM pins and
   ports once a routed database is read again (DRT-1010), so the ECO stage
@@ -187,9 +184,10 @@ utilization, keep-out and layer checks, track use, the IR feed points against
 and then `signoff run signoff/lohr_ddp.toml --record`, which writes
 `runs/signoff.csv`, and `make correlation`. It runs every step when one fails
 and names the failed ones at the end. At 12 threads and 12 sign-off jobs it
-took 2 h 23 min (run 023) to 3 h 27 min (run 021) on machines of the same
-kind. Runs 021 and 023 gave the same figures and the same picture, so the
-figures repeat at 12 threads on those machines; on a third machine of the
+took 2 h 0 min (run 029) to 3 h 27 min (run 021) on machines of the same
+kind. Runs 021 and 023 gave the same figures and the same picture, and run
+029 wrote the same databases as run 028 from the grid to the final one, so
+the figures repeat at 12 threads on those machines; on a third machine of the
 same kind a fresh clone of `4fb1dba` gave the same verdict and the same
 figures up to placement, and different ones from the clock-tree stage on
 (2,071 tree-stage hold buffers against 2,230, setup +0.452 against +0.471 ns
