@@ -200,7 +200,8 @@ content of its inputs changes.
 ## CI time
 
 CI passed in 473 s on CI's machine at `941386a`, against an aim of 20
-minutes. `.ci/run` starts the steps side by side (`make -j 6 ci`); synthesis
+minutes, and `.ci/run` in a fresh clone of `b7fbdee` with an empty `build/`
+and an empty `HOME` passed on the developers' machine in 451 s. `.ci/run` starts the steps side by side (`make -j 6 ci`); synthesis
 and placement are the longest chain, and the function checks run beside
 synthesis, which uses one core (Yosys spends most of it in ABC).
 
